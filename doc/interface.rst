@@ -1,0 +1,326 @@
+Muscadine-CEQ interface
+=======================
+
+This document gives everything that is visible at the ports of ``ceq_top``:
+the port list, the timing of each interface in clock edges, the register map,
+the reset behaviour and the outcome wherever two requests can meet on one
+address or resource. The algorithm behind the chips is defined in the
+specification (section "Arithmetic").
+
+Edges are rising edges of ``clk`` unless ``axi_clk`` is named. "Sampled at
+edge E" means that the input was high (or held the value) just before edge E.
+An output "from edge E" changes right after edge E and holds until the next
+change.
+
+Parameters
+----------
+
+============= ======= ==================================================
+Parameter     Default Meaning
+============= ======= ==================================================
+``LANES``     12      Taps of a cluster, and MAC lanes (6 to 16)
+============= ======= ==================================================
+
+The scan chain count is fixed by the ports below.
+
+Ports
+-----
+
+========================== ===== ====== ======== ======================================
+Port                       Dir   Width  Clock    Function
+========================== ===== ====== ======== ======================================
+``clk``                    in    1               Core clock, 155 MHz
+``axi_clk``                in    1               Register clock, 77.5 MHz, same root
+``rst_n``                  in    1      clk      Core reset, synchronous, active low
+``s_axi_aresetn``          in    1      axi_clk  Register reset, synchronous, active low
+``fe_valid``               in    1      clk      Front-end beat
+``fe_data``                in    64     clk      One sample of each stream
+``sbus_in``                in    128    clk      Searcher sample bus, entry
+``sbus_out``               out   128    clk      Searcher sample bus, exit
+``ps_valid``               in    1      clk      Path message valid
+``ps_data``                in    32     clk      Path message
+``ps_ready``               out   1      clk      Path message ready
+``desp0_rd_en``            in    1      clk      Chip buffer 0 read request
+``desp0_rd_addr``          in    8      clk      Chip buffer 0 read entry
+``desp0_rd_data``          out   32     clk      Chip buffer 0 read data
+``desp0_rd_valid``         out   1      clk      Chip buffer 0 read data valid
+``desp0_wr_ptr``           out   8      clk      Chip buffer 0 next entry to be written
+``desp1_*``                                      As ``desp0_*``, for carrier 1
+``s_axi_awvalid``          in    1      axi_clk  AXI4-Lite write address channel
+``s_axi_awready``          out   1      axi_clk
+``s_axi_awaddr``           in    16     axi_clk
+``s_axi_wvalid``           in    1      axi_clk  AXI4-Lite write data channel
+``s_axi_wready``           out   1      axi_clk
+``s_axi_wdata``            in    32     axi_clk
+``s_axi_wstrb``            in    4      axi_clk
+``s_axi_bvalid``           out   1      axi_clk  AXI4-Lite write response channel
+``s_axi_bready``           in    1      axi_clk
+``s_axi_bresp``            out   2      axi_clk
+``s_axi_arvalid``          in    1      axi_clk  AXI4-Lite read address channel
+``s_axi_arready``          out   1      axi_clk
+``s_axi_araddr``           in    16     axi_clk
+``s_axi_rvalid``           out   1      axi_clk  AXI4-Lite read data channel
+``s_axi_rready``           in    1      axi_clk
+``s_axi_rdata``            out   32     axi_clk
+``s_axi_rresp``            out   2      axi_clk
+``scan_en``                in    1               Scan shift enable, 0 in functional mode
+``scan_in``                in    20              Scan chain inputs
+``scan_out``               out   20              Scan chain outputs
+========================== ===== ====== ======== ======================================
+
+The AXI4-Lite port has no AWPROT or ARPROT, since the block does not use them.
+Every input is captured in a register at the block edge and every output comes
+from a register, so no port has a combinational path to another port.
+
+In the RTL the scan inputs drive nothing and the scan outputs are 0. The chains
+are stitched after placement and use both clocks, each chain one clock.
+
+Clocks
+------
+
+``axi_clk`` is ``clk`` divided by two outside the block. Every rising edge of
+``axi_clk`` coincides with every second rising edge of ``clk`` at the pins,
+within the pin-to-pin tolerance of 0.15 ns given in the integration notes.
+Nothing in the block is asynchronous, and there is no synchronizer. A value
+sent from the ``axi_clk`` domain to the ``clk`` domain is seen by two ``clk``
+edges. A value sent the other way is held for at least two ``clk`` cycles.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is captured by a register at
+its port, so a reset acts one edge of its own clock after it is sampled low.
+
+========================== ======================= ==============================
+Reset                      Minimum length          Clears
+========================== ======================= ==============================
+``rst_n``                  2 ``clk`` cycles        Every ``clk`` register: the
+                                                   writer, scheduler, cluster
+                                                   table, coefficients, error
+                                                   unit, chip buffer pointers,
+                                                   status and counters
+``s_axi_aresetn``          1 ``axi_clk`` cycle     Every ``axi_clk`` register:
+                                                   the AXI4-Lite state and the
+                                                   configuration registers
+========================== ======================= ==============================
+
+Each reset is carried into the other domain as a registered level. While
+either reset is seen, the state of every transfer between the domains is
+cleared on both sides, and the AXI4-Lite port accepts no address
+(``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
+
+A core reset alone (``rst_n``) leaves the configuration registers as they
+are. An access that waits for the core when the AXI side sees the core reset
+ends with SLVERR and has no effect on the core. Reads of the chip buffers are
+ignored while the core is in reset, and entries that have not been written
+since the reset read as undefined data.
+
+A register reset alone (``s_axi_aresetn``) returns the configuration
+registers to their reset values, so adaptation stops. The core keeps its
+coefficients and cluster table, and keeps filtering. A core access whose
+request has not yet been seen by the core is not performed, and one that the
+core has already performed is not undone.
+
+After the core reset ends, the delay line is cleared to zero in 64 cycles.
+Let R be the first edge at which ``rst_n`` is sampled high. Front-end beats
+sampled at edges up to R + 65 are discarded. The beat sampled at edge R + 66
+or later is the first that counts, as sample 0.
+
+Front end
+---------
+
+A beat is a cycle with ``fe_valid`` high. It carries one sample of each of
+the four streams. Stream s = 2 x carrier + antenna.
+
+============================ ==================================
+Bits of ``fe_data``          Content
+============================ ==================================
+[16s + 7 : 16s]              I of stream s, two's complement
+[16s + 15 : 16s + 8]         Q of stream s, two's complement
+============================ ==================================
+
+Beats are numbered from 0 after the delay-line clear, and beat n is sample n
+of every stream. Beat 2m + 1 completes chip m and raises chip strobe m.
+
+The port cannot be stalled. Beats come every 20.18 cycles on average (7.68 MHz
+at 155 MHz). The allowed beat timing is any sequence in which every window of
+W consecutive cycles holds at most floor(W / 20) + 6 beats. Within it no word
+is lost, and only the overrun rule below drops chips. Beats outside it can
+overflow the writer's word queue, which sets ``STATUS.FE_OVERFLOW`` and loses
+the words of that group for every stream.
+
+Chip schedule and overrun
+-------------------------
+
+Each chip strobe starts one schedule of 34 cycles (slots 0 to 33), or waits
+for one. Let strobe(t) be 1 when chip strobe m is raised in cycle t, which is
+the cycle after the edge that samples beat 2m + 1. The scheduler has a state
+slot(t), which is idle or 0 to 33, and a held flag. At the end of cycle t:
+
+* idle: if strobe(t), slot 0 follows;
+* slots 0 to 32: the next slot follows. A strobe is held if nothing is held,
+  and is otherwise an overrun;
+* slot 33: a held strobe starts (slot 0 follows) and a strobe in this cycle
+  becomes the held one; without a held strobe, a strobe in this cycle starts,
+  and otherwise the scheduler goes idle.
+
+An overrun drops the new chip: it sets ``STATUS.OVERRUN`` and adds one to
+``DROP_COUNT``. A dropped chip gets no entry in the chip buffers and no
+update, and the write pointers do not move for it. Its samples are still
+stored. Everything that a chip uses from the time of its strobe (its sample
+position, its scrambling-code chip and the power of each stream) is captured
+at the strobe and kept with the held strobe.
+
+The first cycle of slot 0 is the schedule's start. The cluster table used by a
+schedule is the one in force at its start.
+
+Path searcher
+-------------
+
+A message is transferred at an edge that samples ``ps_valid`` and
+``ps_ready`` both high. ``ps_ready`` is low while the core is in reset and
+high otherwise, so one message can be taken in every cycle.
+
+============ =========== =================================================
+Bits         Field       Meaning
+============ =========== =================================================
+[3:0]        CLUSTER     Cluster k; 0 to 7 carrier 0, 8 to 15 carrier 1
+[4]          ANTENNA     Stream 2 x carrier + ANTENNA
+[5]          ENABLE      Cluster takes part in filtering and updating
+[14:6]       DELAY       Delay of the cluster's newest tap, in samples
+[31:15]      reserved    Ignored
+============ =========== =================================================
+
+The usable delay range is 32 to 447 samples. A delay below 32 is taken as 32
+and one above 447 as 447, and either sets ``STATUS.PS_CLAMP``. A message
+transferred at edge A applies to every schedule that starts at edge A + 4 or
+later, and to none that starts before. A running schedule is never changed by
+a message. Coefficients are not changed by a message.
+
+Despreader read ports
+---------------------
+
+Chip buffer c holds the equalized chips of carrier c in a ring of 256 entries.
+Processed chips are written in order from entry 0 after reset.
+``desp<c>_wr_ptr`` is the entry that the next chip will be written to; it moves
+in the cycle in which the chip is written.
+
+A read with ``desp<c>_rd_en`` and ``desp<c>_rd_addr`` sampled at edge E
+returns ``desp<c>_rd_data`` with ``desp<c>_rd_valid`` high from edge E + 3,
+for one cycle. Reads can be issued in every cycle. ``desp<c>_rd_data`` holds
+its value between reads.
+
+============ ============================================================
+Bits         Content of an entry
+============ ============================================================
+[11:0]       I of the equalized chip, two's complement
+[23:12]      Q of the equalized chip, two's complement
+[31:24]      Low 8 bits of the chip's strobe number m
+============ ============================================================
+
+A read meets a write when its entry is written in the cycle after the edge
+that samples the read, that is, when ``desp<c>_wr_ptr`` still shows that entry
+at edge E. The read then returns the new chip. A read sampled at an edge at
+which ``desp<c>_wr_ptr`` has already moved past the entry returns the new chip
+too, from the memory, until the ring comes round again.
+
+Searcher sample bus
+-------------------
+
+``sbus_out`` in cycle t + 2 equals ``sbus_in`` in cycle t, exactly. The bus
+passes through two registers and is not reset.
+
+AXI4-Lite
+---------
+
+The port holds one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` are high, each on its own, while no write is in progress,
+and fall at the edge that transfers their channel. When both the address and
+the data of a write are held, the write is performed and ``s_axi_bvalid``
+rises. ``s_axi_arready`` works the same way for reads, and ``s_axi_rvalid``
+rises with the data. Ready signals rise again after the response has been
+transferred. If a write and a read are both held and neither has been
+performed, the write is performed first. Responses are OKAY (0) or SLVERR (2).
+
+A write whose ``s_axi_wstrb`` is not 4'b1111 is answered SLVERR and has no
+effect. An address that no register uses is answered SLVERR, and reads as 0.
+Writes to read-only registers are answered OKAY and have no effect. Address
+bits [1:0] are ignored.
+
+Registers
+~~~~~~~~~
+
+========================= ======== ====== ===================================
+Address                   Name     Access Reset value
+========================= ======== ====== ===================================
+0x0000                    ID       RO     0xCE01_00\ *LANES*
+0x0004                    CTRL     RW     0
+0x0008                    STATUS   mixed  0
+0x000C                    CHIPS    RO     0
+0x0010                    DROPS    RO     0
+0x0014                    LEAD     RO     0
+0x0020                    CAR0_CFG RW     0
+0x0024                    CAR0_CODE RW    0x0_0001
+0x0030                    CAR1_CFG RW     0
+0x0034                    CAR1_CODE RW    0x0_0001
+0x0100 + 4k, k 0 to 15    CLUSTER  RW     DELAY 32, ANTENNA 0, ENABLE 0
+0x1000 + 4 (16k + j)      COEF     RW     0
+========================= ======== ====== ===================================
+
+ID, CTRL, CAR*_CFG and CAR*_CODE are ``axi_clk`` registers, reset by
+``s_axi_aresetn``. STATUS, CHIPS, DROPS, LEAD, CLUSTER and COEF are held in
+the core and reset by ``rst_n``. Reads of STATUS, CHIPS, DROPS and LEAD take
+the core's current value. CLUSTER and COEF accesses and writes to STATUS wait
+for the core.
+
+================ ======== ================================================
+Register         Bits     Field
+================ ======== ================================================
+CTRL             [0]      ADAPT0, carrier 0 coefficient updates enabled
+CTRL             [1]      ADAPT1, carrier 1 coefficient updates enabled
+STATUS           [0]      OVERRUN, sticky, write 1 to clear
+STATUS           [1]      PS_CLAMP, sticky, write 1 to clear
+STATUS           [2]      FE_OVERFLOW, sticky, write 1 to clear
+STATUS           [8]      READY, read-only: core out of reset and clear done
+CHIPS            [31:0]   Processed chips since the core reset, wrapping
+DROPS            [15:0]   Dropped chips since the core reset, wrapping
+LEAD             [4s+3:4s] lead(P) of stream s captured at the last strobe
+CAR<c>_CFG       [3:0]    STEP, the step exponent of carrier c
+CAR<c>_CFG       [25:16]  AMP, the CPICH reference amplitude of carrier c
+CAR<c>_CODE      [17:0]   XINIT, the x register of the scrambling code
+CLUSTER          [4]      ANTENNA
+CLUSTER          [5]      ENABLE
+CLUSTER          [14:6]   DELAY, clamped as for a path message
+COEF             [15:0]   I of coefficient (k, j), two's complement
+COEF             [31:16]  Q of coefficient (k, j), two's complement
+================ ======== ================================================
+
+Unlisted bits read as 0 and are ignored on writes. COEF addresses with j of
+LANES or more are unused. Coefficient (k, j) is tap j of cluster k, held in
+lane j.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+================================== ==============================================
+Requests                           Outcome
+================================== ==============================================
+AXI write of CLUSTER k and a path  Both are applied one after the other, the
+message for cluster k in the same  path message first, so the AXI value stays.
+cycle
+AXI write of CLUSTER k against a   The schedule keeps the table of its start. The
+running schedule                   write applies to every schedule that starts
+                                   after ``s_axi_bvalid`` rises.
+AXI write of COEF (k, j) against   The order is free: the entry ends with the
+an update of the same entry        written value, or with the written value
+                                   changed by one update. An update never loses
+                                   a write. Clear CTRL.ADAPT<c> first for a
+                                   known value.
+AXI read of COEF against an update The value before or after the update.
+Despreader read against a chip     The new chip (see "Despreader read ports").
+write to the same entry
+STATUS write 1 to clear against    The event wins: the bit stays set.
+the event that sets the bit
+Path message against a running     The running schedule is not changed.
+schedule
+================================== ==============================================

@@ -1,0 +1,316 @@
+Muscadine-CEQ specification
+===========================
+
+Muscadine-CEQ is the sparse-tap adaptive chip equalizer of a dual-carrier HSPA
+handset modem. It filters four sample streams (two carriers, two antennas each)
+with 16 clusters of ``LANES`` half-chip taps, adapts the taps by normalized LMS
+against the CPICH, and writes one equalized chip per carrier per chip interval
+into two chip buffers that the despreader reads. It is one hard macro,
+``ceq_top``, on IHP SG13G2, with a core clock of 155 MHz (6.4516 ns) and an
+AXI4-Lite register clock of 77.5 MHz. Ports, registers and the timing seen at
+the ports are given in the interface document.
+
+Structure
+---------
+
+=============================== ==================================================
+Module                          Function
+=============================== ==================================================
+``ceq_top``                     Port registers, reset registers, unit instances
+``ceq_writer``                  Beat acceptance, running power, word packing,
+                                word queue, chip strobe and strobe context
+``ceq_delay_line``              Eight banks, zero clear, read-data capture
+``ceq_sram_1p``                 Wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+``ceq_tap_alloc``               Path-message slice, clamp, shadow and active
+                                cluster tables
+``ceq_sched``                   Strobe hold and overrun, slot counter, bank
+                                addresses, lane and error controls
+``ceq_gather``                  Bank rotation and sample alignment
+``ceq_lane``                    One MAC lane: filter and update multipliers,
+                                error register sets, coefficient update
+``ceq_coef_rf``                 16-entry coefficient register file of one lane
+``ceq_reduce``                  Adder tree over the lanes, window accumulation
+``ceq_error``                   Chip rounding, error, shift counts, broadcast
+``ceq_cpich``                   Scrambling-code generator of one carrier
+``ceq_chip_buf``                Chip ring of one carrier, read port, bypass
+``ceq_sram_2p``                 Wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``ceq_axi_regs``                AXI4-Lite slave, configuration registers,
+                                requests to the core
+``ceq_core_regs``               Core side of register access: status, counters,
+                                cluster and coefficient requests
+``ceq_sbus_pipe``               Two register stages of the searcher sample bus
+``ceq_clock_gate``              Wrapper of ``sg13g2_slgcp_1``
+=============================== ==================================================
+
+Arithmetic
+----------
+
+The reference model implements this section and the chip schedule of the
+interface document bit for bit. Every right shift below is arithmetic, that
+is, it rounds towards minus infinity.
+
+Samples and power
+~~~~~~~~~~~~~~~~~
+
+x_s[n] = I + jQ is sample n of stream s, with I and Q in -128 to 127. Samples
+with n below 0 are 0. Each stream keeps a 20-bit power accumulator A_s, which
+is 0 after reset and is updated at every accepted beat::
+
+    A_s <- A_s - (A_s >> 4) + I*I + Q*Q
+    P_s  = A_s >> 4
+
+lead(P) is the position of the leading one of P (floor(log2 P)) for P of 1 or
+more, and lead(0) = 0. P_s is at most 32,768, so lead is 0 to 15. The lead of
+each stream is captured at every chip strobe, after the update of that
+strobe's beat.
+
+Windows
+~~~~~~~
+
+Chip strobe m has the sample position T = 2m + 1. Cluster k belongs to
+carrier c = k div 8 and has ANTENNA a_k, ENABLE en_k and DELAY d_k, taken from
+the cluster table at the schedule's start. It reads stream s_k = 2c + a_k. Tap
+j of cluster k, held in lane j, sees::
+
+    x_kj = x_{s_k}[T - d_k - j],   j = 0 .. LANES-1
+
+Filter
+~~~~~~
+
+Coefficient (k, j) is w = wI + j wQ, 16-bit two's complement each. The filter
+uses u = (wI >> 4) + j (wQ >> 4), 12 bits. For carrier c::
+
+    acc_c = sum over enabled k of carrier c, and j, of u_kj * x_kj
+    y_c   = sat12((acc_c + 32) >> 6)          (each of I and Q)
+
+The complex product is (uI xI - uQ xQ) + j (uI xQ + uQ xI). sat12 limits to
+-2048 to 2047, and sat16 below to -32768 to 32767. A unit coefficient
+(wI = 16,384) thus gives y = 16 x.
+
+Reference and error
+~~~~~~~~~~~~~~~~~~~
+
+The CPICH reference follows the downlink scrambling code of 3GPP TS 25.213
+(Spreading and modulation (FDD), section 5.2.2), with the code's x register
+given by CAR<c>_CODE.XINIT. The generator of carrier c holds two 18-bit
+registers X and Y. At the strobe m with m mod 38,400 = 0 it loads X = XINIT
+and Y = all ones. Otherwise it steps once per strobe::
+
+    X <- {X[7] ^ X[0], X[17:1]}
+    Y <- {Y[10] ^ Y[7] ^ Y[5] ^ Y[0], Y[17:1]}
+
+The code bits of strobe m are then::
+
+    zI = X[0] ^ Y[0]
+    zQ = X[4] ^ X[6] ^ X[15] ^ Y[5] ^ Y[6] ^ Y[8] ^ Y[9] ^ Y[10] ^ Y[11]
+         ^ Y[12] ^ Y[13] ^ Y[14] ^ Y[15]
+
+With ZI = 1 - 2 zI and ZQ = 1 - 2 zQ, the reference and error are::
+
+    dI = AMP * (ZI - ZQ),   dQ = AMP * (ZI + ZQ)
+    e  = sat12(d - y_c)     (each of I and Q)
+
+AMP is CAR<c>_CFG.AMP (0 to 1,023), taken at the schedule's start.
+
+Update
+~~~~~~
+
+When CTRL.ADAPT<c> is 1 at the schedule's start, every tap of every enabled
+cluster k of carrier c is updated once per processed chip::
+
+    p     = e * conj(x_kj) = (eI xI + eQ xQ) + j (eQ xI - eI xQ)
+    sh    = STEP_c + lead(P_{s_k})        (lead captured at the strobe)
+    delta = p                              for sh = 0
+          = (p + 2^(sh-1)) >> sh           for sh of 1 or more
+    w     <- sat16(w + delta)              (each of I and Q)
+
+The shift is applied to the product, never to the 12-bit error, since at
+ordinary input power a shifted error rounds to zero. For example, with e = 300,
+x = 30, STEP 0 and P = 1,800 (lead 10), delta = (9,000 + 512) >> 10 = 9.
+|p| is at most 2^19, so a shift of 21 or more gives 0 and the hardware limits
+sh to 21. A disabled cluster contributes nothing and is not updated.
+
+Chip strobe and schedule
+------------------------
+
+The writer raises chip strobe m for beat 2m + 1. The strobe carries the
+context of the chip: T (mod 512), the two code bits of each carrier, and the
+lead of each stream. The scheduler holds one strobe while a schedule runs, and
+drops a second one as an overrun (interface document, "Chip schedule and
+overrun").
+
+=========== =========================================
+Slots       Delay-line access
+=========== =========================================
+0 to 7      carrier 0 filter reads, clusters 0 to 7
+8 to 15     carrier 1 filter reads, clusters 8 to 15
+16, 17      write slots
+18 to 25    carrier 0 update reads, clusters 0 to 7
+26 to 33    carrier 1 update reads, clusters 8 to 15
+=========== =========================================
+
+A schedule is 34 cycles and a chip interval 40.36 cycles on average, so a
+sustained stream keeps the scheduler busy in 34 cycles of every chip
+interval. The writer writes a word in each write slot and in every cycle in
+which no schedule runs.
+
+Delay line
+----------
+
+Each stream keeps 128 words of four consecutive samples, 512 samples in all.
+Word w holds samples 4w to 4w + 3, sample 4w + i in bits [16i + 15 : 16i] with
+I in the low byte. Word w of stream s is stored in bank (w mod 8), row
+16s + ((w div 8) mod 16). A window of ``LANES`` samples spans at most
+ceil((LANES + 3) / 4) consecutive words (4 up to 13 lanes, 5 from 14), which
+lie in distinct banks, so one read cycle returns any window. In a read each
+bank gets its own row.
+
+After the core reset the writer clears every row of every bank to zero, all
+banks in parallel, in 64 cycles. Beats are discarded until the clear ends
+(interface document, "Resets"), so no strobe and no schedule comes before it,
+and the model and the hardware start from the same contents.
+
+The writer packs each stream's samples into words and queues the words of the
+four streams together, 16 words deep. A write takes the oldest word. Under
+the allowed beat timing the queue holds at most 12 words, so a window's
+newest sample lies at least 32 samples behind T if every word that holds it
+has been written. At the other end, the oldest sample of a window with delay
+447 and 16 lanes is T - 462, and the newest word that can be written before
+the window's last read holds sample T + 12 at most, 474 samples later, which
+is less than the 512 that the ring holds. This is the usable delay range of
+32 to 447 samples given in the interface document.
+
+Pipeline and error loop
+-----------------------
+
+Edge 0 is the edge at which the delay-line macros take a read address. For
+each read:
+
+===== ============================================ ======================
+Edge  Stage                                        Place
+===== ============================================ ======================
+1     read data captured                           at each macro's pins
+2     bank rotation and sample alignment           gather
+3     lane input register, coefficient read        each lane
+4     filter products (four real products)         each lane
+5     complex sums                                 each lane
+6     adder tree over the lanes                    reduction spine
+7     window accumulation                          reduction spine
+8     chip rounding, saturation, error             array centre
+9     shift counts per antenna                     array centre
+10    broadcast register                           array centre
+11    error and shift counts in the carrier's set  each lane
+===== ============================================ ======================
+
+For a carrier's last filter read (slot 7 or 15) the error is in every lane's
+register set of that carrier at edge 11, which is the edge of the carrier's
+first update read (slot 18 or 26). The update of a tap uses the same read
+stages, and then:
+
+===== ============================================
+Edge  Update stage
+===== ============================================
+4     update products e x conj(x), four real products
+5     complex sums
+6     shift with round half up
+7     read, add, saturate and write the coefficient
+===== ============================================
+
+Each lane keeps one error register set per carrier, because carrier 1's error
+arrives at slot 26 while carrier 0's last update reads (slots 23 to 25) are
+still in the lane. A coefficient is read for the filter at edge 3 of its
+filter read and written at edge 7 of its update read, so carrier 0's updates
+(edges 25 to 32 of a schedule) and carrier 1's (edges 33 to 40) end before the
+next schedule reads those coefficients for filtering (edges 37 to 44 and 45
+to 52 when schedules run back to back). The lane's coefficient read, add and
+write happen in one cycle, so an AXI write can come before or after an update
+but never between its read and its write.
+
+The chip y_c is written to chip buffer c at edge 9 after the carrier's last
+filter read, and the write pointer moves at that edge.
+
+Chip buffers
+------------
+
+Each chip buffer is a two-port 256 x 32 macro. Port A writes chips from the
+error unit. Port B serves the despreader: the read address is registered at
+the port, taken by the macro at the next edge, and the read data is captured
+in registers placed at the macro's pins one edge later. The same-address
+bypass sits after those capture registers and selects the written chip when
+the read met its write. The output register follows, so read data comes three
+edges after the request.
+
+Registers and crossings
+-----------------------
+
+The AXI4-Lite slave and the configuration registers run on ``axi_clk``.
+CLUSTER, COEF and STATUS writes are sent to the core as requests: the AXI side
+holds the request's kind, index and data in registers and flips a request
+toggle; the core detects the change, performs the request and flips an
+acknowledge toggle, with read data, which the AXI side detects. Since the two
+clocks keep a fixed phase, every crossing is a timed single-cycle path and no
+synchronizer is used. Single-cycle core events (overrun, clamp, overflow) are
+kept as sticky levels.
+
+Each reset is captured at its port, and the other domain takes a registered
+copy of it. The request toggles, their detectors and the pending request state
+are cleared on both sides by either reset. The AXI side answers a request
+that is pending when it sees the core reset with SLVERR.
+
+Clock gating
+------------
+
+Every clock gate is a ``ceq_clock_gate``, whose test enable is ``scan_en``.
+Each coefficient register-file entry has its own gate, enabled for an update
+write, an AXI write or the core reset. Every gate enable includes the reset of
+its domain, so that a synchronous reset reaches the registers behind a closed
+gate.
+
+Reset distribution
+------------------
+
+``rst_n`` is captured by one register at the port and then by a second stage
+of registers, one for each unit, so that no single register drives the whole
+core. The core reset thus acts from the second edge after ``rst_n`` is sampled
+low. The minimum lengths of the interface document count both stages.
+
+Scan
+----
+
+Every register is a scan register. Chains are stitched by placement after the
+first global placement, each chain within one clock, with at most 800
+registers a chain. The chain count is fixed at 20 for 12 lanes, from the
+register count of the first synthesis. In shift mode both clocks run at 25 MHz.
+
+Floorplan
+---------
+
+The core is sized for 56% utilization of standard cells and macros at first
+synthesis, at 1.6:1, wide east-west. The macros take 0.60 mm2 as drawn (eight
+delay-line macros of 784.48 x 64.36 um and two chip buffers of 702.83 x
+136.97 um).
+
+The delay-line macros are in the north-west corner, in four pairs. In each
+pair the upper macro faces south and the lower one is mirrored to face north,
+so the capture registers of both share the channel between them. The gather
+sits east of the delay line, the lanes in two rows east of it with the
+reduction spine between the rows, and the error unit at the centre of the
+spine. The chip buffers are placed R0 along the north edge, pins facing south
+into the core, with the despreader pins between them. The writer, scheduler
+and tap allocator are south of the delay line. The searcher sample bus keeps
+to a corridor along the south band, clear of the gather and the spine. The
+AXI4-Lite registers sit in the south band near their pins.
+
+================ ======== =====================================
+Edge             Pins
+================ ======== =====================================
+west             ``fe_*``, ``sbus_in``
+east             ``sbus_out``, ``ps_*``
+north            ``desp0_*``, ``desp1_*``
+south            ``s_axi_*``, clocks, resets, ``scan_*``
+================ ======== =====================================
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
+over the core and the macros (which cross the macros' Metal4 supply pins), and
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
+chip.
