@@ -18,7 +18,7 @@ Parameters
 ============= ======= ==================================================
 Parameter     Default Meaning
 ============= ======= ==================================================
-``LANES``     12      Taps of a cluster, and MAC lanes (6 to 16)
+``LANES``     16      Taps of a cluster, and MAC lanes (6 to 16)
 ============= ======= ==================================================
 
 The scan chain count is fixed by the ports below.
@@ -64,8 +64,8 @@ Port                       Dir   Width  Clock    Function
 ``s_axi_rdata``            out   32     axi_clk
 ``s_axi_rresp``            out   2      axi_clk
 ``scan_en``                in    1               Scan shift enable, 0 in functional mode
-``scan_in``                in    20              Scan chain inputs
-``scan_out``               out   20              Scan chain outputs
+``scan_in``                in    21              Scan chain inputs
+``scan_out``               out   21              Scan chain outputs
 ========================== ===== ====== ======== ======================================
 
 The AXI4-Lite port has no AWPROT or ARPROT, since the block does not use them.
@@ -290,7 +290,7 @@ CAR<c>_CFG       [25:16]  AMP, the CPICH reference amplitude of carrier c
 CAR<c>_CODE      [17:0]   XINIT, the x register of the scrambling code
 CLUSTER          [4]      ANTENNA
 CLUSTER          [5]      ENABLE
-CLUSTER          [14:6]   DELAY, clamped as for a path message
+CLUSTER          [14:6]   DELAY, clamped to 32 to 447 (without setting PS_CLAMP)
 COEF             [15:0]   I of coefficient (k, j), two's complement
 COEF             [31:16]  Q of coefficient (k, j), two's complement
 ================ ======== ================================================

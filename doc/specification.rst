@@ -110,7 +110,8 @@ With ZI = 1 - 2 zI and ZQ = 1 - 2 zQ, the reference and error are::
     dI = AMP * (ZI - ZQ),   dQ = AMP * (ZI + ZQ)
     e  = sat12(d - y_c)     (each of I and Q)
 
-AMP is CAR<c>_CFG.AMP (0 to 1,023), taken at the schedule's start.
+AMP is CAR<c>_CFG.AMP (0 to 1,023). AMP, STEP and CTRL.ADAPT<c> are taken at
+the schedule's start, together with the cluster table.
 
 Update
 ~~~~~~
@@ -279,8 +280,8 @@ Scan
 
 Every register is a scan register. Chains are stitched by placement after the
 first global placement, each chain within one clock, with at most 800
-registers a chain. The chain count is fixed at 20 for 12 lanes, from the
-register count of the first synthesis. In shift mode both clocks run at 25 MHz.
+registers a chain. The first synthesis gave 16,722 registers at 16 lanes, so
+the block has 21 chains. In shift mode both clocks run at 25 MHz.
 
 Floorplan
 ---------
