@@ -78,7 +78,7 @@ specification, and the chip's own drop adds to it.
 Scan
 ----
 
-Every register is on one of 21 scan chains (``scan_in[i]`` to
+Every register is on one of 22 scan chains (``scan_in[i]`` to
 ``scan_out[i]``), each chain within one clock. The chains shift on the rising
 edge with ``scan_en`` high. The chain order is in the hand-off DEF.
 

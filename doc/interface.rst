@@ -64,8 +64,8 @@ Port                       Dir   Width  Clock    Function
 ``s_axi_rdata``            out   32     axi_clk
 ``s_axi_rresp``            out   2      axi_clk
 ``scan_en``                in    1               Scan shift enable, 0 in functional mode
-``scan_in``                in    21              Scan chain inputs
-``scan_out``               out   21              Scan chain outputs
+``scan_in``                in    22              Scan chain inputs
+``scan_out``               out   22              Scan chain outputs
 ========================== ===== ====== ======== ======================================
 
 The AXI4-Lite port has no AWPROT or ARPROT, since the block does not use them.

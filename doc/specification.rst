@@ -280,8 +280,9 @@ Scan
 
 Every register is a scan register. Chains are stitched by placement after the
 first global placement, each chain within one clock, with at most 800
-registers a chain. The first synthesis gave 16,722 registers at 16 lanes, so
-the block has 21 chains. In shift mode both clocks run at 25 MHz.
+registers a chain. The first synthesis at 16 lanes gave 16,529 registers on
+``clk`` and 220 on ``axi_clk``, so the block has 21 chains of ``clk`` and one
+of ``axi_clk``, 22 in all. In shift mode both clocks run at 25 MHz.
 
 Floorplan
 ---------
