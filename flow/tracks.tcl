@@ -1,0 +1,6 @@
+# the kit's track pitches miss the cell grid, so the signal layers get the site width
+# across and the Metal1 pitch along the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1

@@ -1,0 +1,395 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc um {value} {
+  expr {$value / double($::units)}
+}
+
+# settings of the flow
+set settings {}
+foreach file {config.mk floorplan.mk place.mk} {
+  set stream [open $root/flow/$file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $stream
+}
+foreach {name expected} {CORE_UTILIZATION 56 CORE_ASPECT_RATIO 0.625 MAX_ROUTING_LAYER Metal5} {
+  if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
+    fail "setting $name is not $expected"
+  }
+}
+if {[dict get $settings MIN_ROUTING_LAYER] ni {Metal1 Metal2}} {
+  fail "signal routing starts above Metal2"
+}
+set keepout [dict get $settings MACRO_KEEPOUT]
+
+# the placed design
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def $::env(DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# outline and starting utilization against the synthesized netlist
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 1.6) > 0.016} {
+  fail "core aspect [format %.3f $aspect], not 1.6 east-west"
+}
+set counts {}
+set stream [open $::env(NETLIST)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s} $line -> master]} {
+    dict incr counts $master
+  }
+}
+close $stream
+set synthesized 0.0
+dict for {master count} $counts {
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    fail "netlist cell $master has no LEF"
+    continue
+  }
+  set synthesized [expr {$synthesized + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
+}
+set utilization [expr {100 * $synthesized / ($core_width * $core_height)}]
+puts [format "core %.2f x %.2f um, starting utilization %.1f %%" $core_width $core_height $utilization]
+if {abs($utilization - 56) > 0.5} {
+  fail "starting utilization [format %.1f $utilization] %, not 56 %"
+}
+
+# macros
+set banks {}
+set buffers {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  lappend macros $inst
+  switch [$master getName] {
+    RM_IHPSG13_1P_64x64_c2_bm_bist { lappend banks $inst }
+    RM_IHPSG13_2P_256x32_c2_bm_bist { lappend buffers $inst }
+    default { fail "unknown macro [$inst getName]" }
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro [$inst getName] is not fixed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+}
+if {[llength $banks] != 8 || [llength $buffers] != 2} {
+  fail "[llength $banks] delay-line and [llength $buffers] chip-buffer macros, not 8 and 2"
+}
+
+# keep-outs: no cell within the keep-out of a macro, and a blockage over it
+set width [expr {round($keepout * $units)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [expr {max([$core xMin], [$box xMin] - $width)}]
+  set y1 [expr {max([$core yMin], [$box yMin] - $width)}]
+  set x2 [expr {min([$core xMax], [$box xMax] + $width)}]
+  set y2 [expr {min([$core yMax], [$box yMax] + $width)}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $x1 && [$area yMin] <= $y1 && [$area xMax] >= $x2 && [$area yMax] >= $y2} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no keep-out of $keepout um round [$inst getName]"
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+      fail "[$other getName] lies in the keep-out of [$inst getName]"
+      break
+    }
+  }
+}
+
+# signal pins of a macro: the south side holds them when all lie below its centre
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set south 0
+  set north 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {([$pin yMin] + [$pin yMax]) / 2 < $centre} { incr south } else { incr north }
+  }
+  if {$north == 0} { return south }
+  if {$south == 0} { return north }
+  return both
+}
+
+# chip buffers R0 on the north edge, pins south, despreader pins between them
+set buffers [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $buffers]
+foreach inst $buffers {
+  if {[$inst getOrient] ne "R0" || [pin_side $inst] ne "south"} {
+    fail "chip buffer [$inst getName] is [$inst getOrient] with its pins [pin_side $inst], not R0 with its pins south"
+  }
+  if {[$core yMax] - [[$inst getBBox] yMax] > $width} {
+    fail "chip buffer [$inst getName] is not on the north edge"
+  }
+}
+
+# delay line in the north-west, in pairs whose pin edges face one channel
+set pairs 0
+set stack_top [$core yMin]
+foreach inst $banks {
+  set box [$inst getBBox]
+  set stack_top [expr {max($stack_top, [$box yMax])}]
+  if {[$box xMin] != [$core xMin]} {
+    fail "delay-line macro [$inst getName] is not on the west edge"
+  }
+  set side [pin_side $inst]
+  if {$side ne "south"} continue
+  set facing ""
+  foreach other $banks {
+    set above [$other getBBox]
+    if {[$above yMax] <= [$box yMin] && ($facing eq "" || [$above yMax] > [[$facing getBBox] yMax])} {
+      set facing $other
+    }
+  }
+  if {$facing ne "" && [pin_side $facing] eq "north"} {
+    incr pairs
+  }
+}
+if {$stack_top < [$core yMax] - [$core dy] / 4} {
+  fail "the delay line does not start in the northern quarter"
+}
+if {$pairs != 4} {
+  fail "$pairs delay-line pairs face a shared channel, not 4"
+}
+
+# pins by side, on the signal layers
+set sides {
+  west {fe_* sbus_in*}
+  east {sbus_out* ps_*}
+  north {desp0_* desp1_*}
+  south {s_axi_* clk axi_clk rst_n scan_*}
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } else {
+    set side south
+  }
+  if {$side ne $expected} {
+    fail "pin $name is on the $side side, not $expected"
+  }
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    fail "pin $name is on $layer"
+  }
+  if {$side eq "north" && [llength $buffers] == 2} {
+    if {[$box xMin] < [[[lindex $buffers 0] getBBox] xMax] || [$box xMax] > [[[lindex $buffers 1] getBBox] xMin]} {
+      fail "pin $name is not between the chip buffers"
+    }
+  }
+}
+
+# What a net reaches through buffers and pairs of inverters, which port and repair
+# buffering put on scan data: the pins and output ports that see it uninverted.
+proc reached {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && !$inverted} { lappend found $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+          }
+        }
+      } elseif {!$inverted} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# scan: every flop a scan flop in one chain, chains of at most 800 flops on one clock each
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_df* $master] || [string match sg13g2_dlh* $master] || [string match sg13g2_dll* $master]} {
+    fail "[$inst getName] is a $master, not a scan flop"
+  }
+  if {[string match sg13g2_sdf* $master]} {
+    dict set flops [$inst getName] 0
+  }
+}
+set chains 0
+set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  $bterm getName
+}]]
+foreach input $inputs {
+  set output [string map {scan_in scan_out} $input]
+  set net [[$block findBTerm $input] getNet]
+  set length 0
+  set clocks {}
+  while 1 {
+    set scan {}
+    if {$net ne "NULL"} {
+      foreach item [reached $net] {
+        if {[string match *dbBTerm* $item] && [string match scan_out* [$item getName]]} {
+          lappend scan $item
+        } elseif {[string match *dbITerm* $item] && [[$item getMTerm] getName] eq "SCD"} {
+          lappend scan $item
+        }
+      }
+    }
+    if {[llength $scan] != 1} {
+      fail "chain from $input breaks after $length flops"
+      break
+    }
+    set item [lindex $scan 0]
+    if {[string match *dbBTerm* $item]} {
+      if {[$item getName] ne $output} { fail "chain from $input ends at [$item getName]" }
+      break
+    }
+    set name [[$item getInst] getName]
+    if {[dict get $flops $name]} {
+      fail "chain from $input runs into $name a second time"
+      break
+    }
+    dict set flops $name 1
+    incr length
+    set inst [$block findInst $name]
+    dict set clocks [clock_root [$inst findITerm CLK]] 1
+    set net [[$inst findITerm Q] getNet]
+  }
+  incr chains
+  if {$length > 800} {
+    fail "chain from $input holds $length flops"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "chain from $input runs on the clocks [dict keys $clocks]"
+  }
+  puts "chain $input: $length flops on [dict keys $clocks]"
+}
+set total [dict size $flops]
+set unstitched [llength [lsearch -all [dict values $flops] 0]]
+if {$unstitched > 0} {
+  fail "$unstitched of $total flops are in no chain"
+}
+if {$chains < int(ceil($total / 800.0))} {
+  fail "$chains chains for $total flops"
+}
+puts "$total scan flops in $chains chains"
+
+# supply on Metal5 and TopMetal1 with the pins on TopMetal1, nothing on TopMetal2
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no supply net $name"
+    continue
+  }
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} { dict incr layers [[$wire getTechLayer] getName] }
+    }
+  }
+  foreach layer {Metal1 Metal5 TopMetal1} {
+    if {![dict exists $layers $layer]} { fail "$name has no straps on $layer" }
+  }
+  foreach layer [dict keys $layers] {
+    if {$layer ni {Metal1 Metal4 Metal5 TopMetal1}} { fail "$name has straps on $layer" }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} { fail "supply pin $name on [[$box getTechLayer] getName]" }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        fail "[$net getName] has wires on TopMetal2"
+        break
+      }
+    }
+  }
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"
