@@ -22,24 +22,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.4516, "target_ns": 6.4516},
-    {"port": "axi_clk", "period_ns": 12.9032, "target_ns": 12.9032}
+    {
+      "port": "clk",
+      "period_ns": 6.4516,
+      "target_ns": 6.4516
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 12.9032,
+      "target_ns": 12.9032
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ceq_tb",
-    "files": ["tb/ceq_tb_axi_check.sv", "tb/ceq_tb.sv"],
+    "files": [
+      "tb/ceq_tb_axi_check.sv",
+      "tb/ceq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=adapt",
+      "+test=windows",
+      "+test=power",
+      "+test=burst",
+      "+test=resets",
+      "+test=workload",
+      "+test=registers",
+      "+test=crossreset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ceq_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_chip", "claimed": 34},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_chip",
+    "claimed": 34
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

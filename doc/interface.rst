@@ -88,8 +88,12 @@ edges. A value sent the other way is held for at least two ``clk`` cycles.
 Resets
 ------
 
-Both resets are synchronous and active low. Each is captured by a register at
-its port, so a reset acts one edge of its own clock after it is sampled low.
+Both resets are synchronous and active low. Let E0 be the first edge that
+samples ``rst_n`` low. The port register takes it at E0 and a second stage
+spreads it over the core, so the core's registers take their reset values at
+E0 + 2 and at every edge while the reset lasts. ``s_axi_aresetn`` has one
+register stage, so the ``axi_clk`` registers take their reset values one
+``axi_clk`` edge after the edge that first samples it low.
 
 ========================== ======================= ==============================
 Reset                      Minimum length          Clears
@@ -178,8 +182,9 @@ Path searcher
 -------------
 
 A message is transferred at an edge that samples ``ps_valid`` and
-``ps_ready`` both high. ``ps_ready`` is low while the core is in reset and
-high otherwise, so one message can be taken in every cycle.
+``ps_ready`` both high. One message can be taken in every cycle.
+``ps_ready`` falls at E0 and rises again at R + 1 (section "Resets"), and a
+message transferred at E0 is discarded by the core reset.
 
 ============ =========== =================================================
 Bits         Field       Meaning
@@ -202,8 +207,10 @@ Despreader read ports
 
 Chip buffer c holds the equalized chips of carrier c in a ring of 256 entries.
 Processed chips are written in order from entry 0 after reset.
-``desp<c>_wr_ptr`` is the entry that the next chip will be written to; it moves
-in the cycle in which the chip is written.
+``desp<c>_wr_ptr`` is the entry that the next chip will be written to. For a
+schedule that starts at edge S (slot 0 is the cycle after edge S), carrier 0's
+chip is written at edge S + 17 and carrier 1's at edge S + 25, and each write
+pointer moves at the edge of its chip's write.
 
 A read with ``desp<c>_rd_en`` and ``desp<c>_rd_addr`` sampled at edge E
 returns ``desp<c>_rd_data`` with ``desp<c>_rd_valid`` high from edge E + 3,

@@ -184,8 +184,8 @@ is less than the 512 that the ring holds. This is the usable delay range of
 Pipeline and error loop
 -----------------------
 
-Edge 0 is the edge at which the delay-line macros take a read address. For
-each read:
+Edge 0 is the edge at which the delay-line macros take a read address, which
+is the edge that ends the read's slot. For each read:
 
 ===== ============================================ ======================
 Edge  Stage                                        Place
