@@ -10,14 +10,22 @@ RTL := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/tracks.tcl flow/routing_layers.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/power.tcl constraints/func.sdc
-PLACE_INPUTS := flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/report_placed.tcl
+PLACE_INPUTS := flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/report_timing.tcl
+CTS_INPUTS := flow/config.mk flow/cts.mk flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
+GROUTE_INPUTS := flow/config.mk flow/route.mk flow/routing_layers.tcl flow/report_timing.tcl
+ROUTE_INPUTS := flow/config.mk flow/route.mk
+FINAL_INPUTS := flow/config.mk
 
-.PHONY: all synth floorplan place check-floorplan early clean-layout FORCE
-all: place
+.PHONY: all synth floorplan place cts groute route final check-floorplan early clean-layout FORCE
+all: final
 
 synth: $(BUILD)/synth/ceq_top.v
 floorplan: $(BUILD)/floorplan/floorplan.def
 place: $(BUILD)/place/placed.def $(BUILD)/place/placed.png
+cts: $(BUILD)/cts/4_cts.odb
+groute: $(BUILD)/groute/5_1_grt.odb
+route: $(BUILD)/route/5_route.odb
+final: $(BUILD)/final/6_final.gds $(BUILD)/final/final.png
 
 # A stage runs again only when the content of its inputs changes: each stage keeps
 # a sum of its inputs, which is rewritten only when it differs.
@@ -75,6 +83,45 @@ $(BUILD)/place/placed.def: $(BUILD)/place/3_place.odb
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.def flow/picture.tcl
 	DEF=$< IMAGE=$@ $(PICTURE) flow/picture.tcl
 
+# clock trees, then timing repaired on the constraints read again
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/3_place.odb $(CTS_INPUTS) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	cp $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(@D)
+	$(call layout_flow,cts,do-4_1_cts do-4_cts)
+
+# global route with repair and antenna diodes
+$(BUILD)/groute/inputs.sha256: $(BUILD)/cts/4_cts.odb $(GROUTE_INPUTS) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/groute/5_1_grt.odb: $(BUILD)/groute/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	cp $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(@D)
+	$(call layout_flow,groute,do-5_1_grt)
+
+# detailed route, antenna repair and filler cells
+$(BUILD)/route/inputs.sha256: $(BUILD)/groute/5_1_grt.odb $(ROUTE_INPUTS) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	cp $(BUILD)/groute/5_1_grt.odb $(BUILD)/groute/5_1_grt.sdc $(@D)
+	$(call layout_flow,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final views: database, DEF, netlist, parasitics and the merged GDS
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/5_route.odb $(FINAL_INPUTS) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/final/6_final.gds: $(BUILD)/final/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	cp $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(@D)
+	$(call layout_flow,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+$(BUILD)/final/final.png: $(BUILD)/final/6_final.gds flow/picture.tcl
+	DEF=$(BUILD)/final/6_final.def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
 # checks of the placed design
 check-floorplan: $(BUILD)/place/placed.def
 	DEF=$< NETLIST=$(BUILD)/synth/ceq_top.v openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -83,4 +130,11 @@ early: $(BUILD)/place/placed.def
 	signoff run signoff/ceq_top.toml -j 8 --early $<
 
 clean-layout:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
+
+# the bench and design checks of sign-off, the README's test command
+.PHONY: test ci
+test:
+	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench --out $(BUILD)/signoff/test
+
+ci: test check-floorplan early
