@@ -65,6 +65,8 @@ module ceq_xprop_tb;
   int unknowns = 0;
   int failures = 0;
 
+  initial $timeformat(-9, 1, " ns", 0);
+
   always @(negedge clk) begin
     if (checking) begin
       cycles++;
@@ -73,8 +75,8 @@ module ceq_xprop_tb;
                       s_axi_arready, s_axi_rvalid, s_axi_rresp})) begin
         unknowns++;
         if (unknowns <= 10) begin
-          $error("unknown control output at %0t: ps_ready %b rd_valid %b %b wr_ptr %b %b awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b",
-                 $time, ps_ready, desp0_rd_valid, desp1_rd_valid, desp0_wr_ptr, desp1_wr_ptr,
+          $error("unknown control output at %t: ps_ready %b rd_valid %b %b wr_ptr %b %b awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b",
+                 $realtime, ps_ready, desp0_rd_valid, desp1_rd_valid, desp0_wr_ptr, desp1_wr_ptr,
                  s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
                  s_axi_arready, s_axi_rvalid, s_axi_rresp);
         end
@@ -204,8 +206,9 @@ module ceq_xprop_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // The core reset acts at the first edge that samples rst_n high and at the
-    // next one, so the outputs are judged from the negedge after that.
+    // The core registers take their reset values two edges after each edge
+    // that samples rst_n low, so the outputs are judged from the negedge after
+    // the second edge that samples it high.
     @(negedge clk);
     checking <= 1'b1;
 
