@@ -135,6 +135,8 @@ clean-layout:
 # the bench and design checks of sign-off, the README's test command
 .PHONY: test ci
 test:
-	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench --out $(BUILD)/signoff/test
+	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
 ci: test check-floorplan early
+
+include scripts/checks.mk
