@@ -8,15 +8,17 @@ BUILD := build
 LANES ?=
 RTL := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/tracks.tcl flow/routing_layers.tcl \
-	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/power.tcl constraints/func.sdc
-PLACE_INPUTS := flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/report_timing.tcl
-CTS_INPUTS := flow/config.mk flow/cts.mk flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
-GROUTE_INPUTS := flow/config.mk flow/route.mk flow/routing_layers.tcl flow/report_timing.tcl
-ROUTE_INPUTS := flow/config.mk flow/route.mk
-FINAL_INPUTS := flow/config.mk
+# every stage reads all the settings, since the flow includes them all
+SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/layer_rc.tcl
+FLOORPLAN_INPUTS := $(SETTINGS) flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/rows.tcl flow/pin_cells.tcl flow/power.tcl constraints/func.sdc
+PLACE_INPUTS := $(SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/report_timing.tcl
+CTS_INPUTS := $(SETTINGS) flow/cts_channels.tcl flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
+GROUTE_INPUTS := $(SETTINGS) flow/routing_layers.tcl flow/report_timing.tcl
+ROUTE_INPUTS := $(SETTINGS)
+FINAL_INPUTS := $(SETTINGS)
 
-.PHONY: all synth floorplan place cts groute route final check-floorplan early clean-layout FORCE
+.PHONY: all synth floorplan place cts groute route final ci-flow check-floorplan early clean-layout FORCE
 all: final
 
 synth: $(BUILD)/synth/ceq_top.v
@@ -126,6 +128,18 @@ $(BUILD)/final/final.png: $(BUILD)/final/6_final.gds flow/picture.tcl
 check-floorplan: $(BUILD)/place/placed.def
 	DEF=$< NETLIST=$(BUILD)/synth/ceq_top.v openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# CI: the flow at full size through detailed routing, the checks of the routed
+# design, and equivalence of its netlist with the RTL
+ci-flow: $(BUILD)/route/5_route.odb
+	for mode in func shift; do \
+		MODE=$$mode ODB=$< REPORTS_DIR=$(BUILD)/route/reports $(ROUTER) -threads 8 -exit flow/check_route.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/route/check_modes.log
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BUILD)/route/check_modes.log
+	ODB=$< SDC=$(BUILD)/route/5_route.sdc ROUTER_DRC=$(BUILD)/route/reports/5_route_drc.rpt \
+		NETLIST=$(BUILD)/route/routed.v REPORTS_DIR=$(BUILD)/route/reports \
+		$(ROUTER) -threads 8 -exit flow/check_route.tcl 2>&1 | tee $(BUILD)/route/check_route.log
+	$(EQUIVALENCE) $(BUILD)/route/routed.v $(BUILD)/equivalence
+
 early: $(BUILD)/place/placed.def
 	signoff run signoff/ceq_top.toml -j 8 --early $<
 
@@ -137,6 +151,6 @@ clean-layout:
 test:
 	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
-ci: test check-floorplan early
+ci: test ci-flow check-floorplan early
 
 include scripts/checks.mk

@@ -15,7 +15,16 @@ export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slo
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+
+# The flow leaves scan_en free in the functional constraints. They are read
+# again once the clock tree is built, under a name of their own, since the
+# flow drops SDC_FILE after the floorplan.
 export SDC_FILE = $(ROOT)/constraints/func.sdc
+export CONSTRAINTS = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# wire and via values of the estimates, by corner
+export LAYER_PARASITICS_FILE = $(FLOW)/layer_rc.tcl
 
 # signals on Metal2 to Metal5 above the cells' own Metal1
 export MIN_ROUTING_LAYER = Metal2
@@ -23,3 +32,5 @@ export MAX_ROUTING_LAYER = Metal5
 
 include $(FLOW)/floorplan.mk
 include $(FLOW)/place.mk
+include $(FLOW)/cts.mk
+include $(FLOW)/route.mk

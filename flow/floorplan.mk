@@ -14,4 +14,7 @@ export MACRO_KEEPOUT = 7.56
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export TAPCELL_TCL = $(FLOW)/rows.tcl
 
+# cells held at the macro pins and the gather band, once the rows are cut
+export POST_TAPCELL_TCL = $(FLOW)/pin_cells.tcl
+
 export PDN_TCL = $(FLOW)/power.tcl

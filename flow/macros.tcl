@@ -104,17 +104,22 @@ foreach {upper lower} $banks {
   place_macro -macro_name $lower -location [list $left $lower_y] -orientation MX -exact
   utl::info FLW 912 "delay-line pair $upper, $lower: $nets nets, channel [format %.2f $channel] um"
 
-  # The channel holds the capture flops in two rows along each pin edge and no other
-  # cells. Those rows are blocked for global placement alone, so that repair can still
-  # put buffers beside the macro pins.
+  # Global placement keeps out of the channel, whose rows are left to the capture
+  # flops, the tie cells of the macro pins, the write data buffers and repair
+  # (pin_cells.tcl places them once the rows are cut).
   set rows_top [snap [expr {$upper_y - $keepout}] $bottom $row]
   set rows_bottom [snap [expr {$lower_y + $bank_height + $keepout + $row - 1e-3}] $bottom $row]
-  create_blockage -region [list $left [expr {$rows_top - 2 * $row}] [expr {$left + $bank_width}] $rows_top] -soft
-  create_blockage -region [list $left $rows_bottom [expr {$left + $bank_width}] [expr {$rows_bottom + 2 * $row}]] -soft
-  if {$rows_top - 2 * $row > $rows_bottom + 2 * $row} {
-    create_blockage -region [list $left [expr {$rows_bottom + 2 * $row}] [expr {$left + $bank_width}] [expr {$rows_top - 2 * $row}]]
-  }
+  create_blockage -region [list $left $rows_bottom [expr {$left + $bank_width}] $rows_top] -soft
   set y [expr {$lower_y - $keepout}]
+}
+
+# The margin west of the delay line is the one way north past the macros on that
+# side, and the write data took it to reach the channels. It is closed to the
+# vertical layers, so that every wire enters its channel at the mouth.
+set tech [ord::get_db_tech]
+foreach layer {Metal2 Metal4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [[$block getDieArea] xMin] [expr {round($y * $units)}] \
+    [expr {round($left * $units)}] [expr {round($stack_top * $units)}]
 }
 
 # keep-outs on every side that faces the core
@@ -128,74 +133,3 @@ foreach name [concat $banks $buffers] {
   set y2 [expr {min($top, [$box yMax] / double($units) + $keepout)}]
   create_blockage -region [list $x1 $y1 $x2 $y2] -inst $name
 }
-
-# The read data leaves the macros late in the cycle, so each capture flop is put
-# right beside its pin, in the rows next to the keep-out, and held there.
-set bank_captures {}
-set row_orients {}
-foreach placement_row [$block getRows] {
-  dict set row_orients [lindex [$placement_row getOrigin] 1] [$placement_row getOrient]
-}
-foreach name [concat $banks $buffers] {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set captures {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-    set pin [$iterm getBBox]
-    lappend captures [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}] [[lindex $loads 0] getInst]]
-  }
-  if {[$inst getOrient] eq "R0"} {
-    set first [expr {[snap [expr {[$box yMin] / double($units) - $keepout}] $bottom $row] - $row}]
-    set step [expr {-$row}]
-  } else {
-    set first [expr {[snap [expr {[$box yMax] / double($units) + $keepout + $row - 1e-3}] $bottom $row]}]
-    set step $row
-  }
-  set free {}
-  foreach capture [lsort -real -index 0 $captures] {
-    lassign $capture pin_x flop
-    set flop_width [expr {[[$flop getMaster] getWidth] / double($units)}]
-    set x [snap [expr {min($pin_x - $flop_width / 2, $right - $flop_width)}] $left $site]
-    for {set level 0} {[dict exists $free $level] && [dict get $free $level] > $x + 1e-3} {incr level} {}
-    set y [expr {$first + $level * $step}]
-    dict set free $level [expr {$x + $flop_width}]
-    $flop setOrient [dict get $row_orients [expr {round($y * $units)}]]
-    $flop setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $flop setPlacementStatus FIRM
-    if {$name in $banks} {
-      lappend bank_captures [$flop getName]
-    }
-  }
-  utl::info FLW 913 "$name: [llength $captures] capture flops placed at the pins"
-}
-
-# The gather takes the read data of every bank. Its registers, the first ones behind
-# the capture flops, are held to a band along the east side of the delay line, so that
-# the channels open straight into it. The band takes their area at a quarter of its rows.
-set gather {}
-foreach end [get_fanout -from [get_pins -of_objects [get_cells $bank_captures] -filter "name == Q"] -endpoints_only -flat] {
-  set cell [get_cells -of_objects $end]
-  if {[get_full_name $cell] ni $bank_captures} {
-    dict set gather [get_full_name $cell] 1
-  }
-}
-set area 0.0
-foreach name [dict keys $gather] {
-  set master [[$block findInst $name] getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units) / $units}]
-}
-set stack_bottom [expr {$lower_y - $keepout}]
-set band [expr {ceil($area / (0.25 * ($stack_top - $stack_bottom)) / $site) * $site}]
-set band_left [expr {$left + $bank_width + $keepout}]
-set region [odb::dbRegion_create $block gather]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($band_left * $units)}] [expr {round($stack_bottom * $units)}] \
-  [expr {round(($band_left + $band) * $units)}] [expr {round($stack_top * $units)}]
-foreach name [dict keys $gather] {
-  $region addInst [$block findInst $name]
-}
-utl::info FLW 914 "[dict size $gather] gather registers held to a band of [format %.2f $band] um east of the delay line"

@@ -6,12 +6,14 @@ read_lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $::env(DEF)
 
-# cells, macros and pins, without the supply straps
+# macros, cells and their wires, without the supply straps and the fill
 gui::show {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Misc/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -resolution 3 $::env(IMAGE)

@@ -7,4 +7,4 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY_LB_ADDON = 0.10
 
 # timing by unit after the repair
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW)/report_placed.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW)/report_timing.tcl

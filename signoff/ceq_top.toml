@@ -6,8 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/ceq_top.v"
-def = "build/final/ceq_top.def"
-gds = "build/final/ceq_top.gds"
+def = "build/final/6_final.def"
+gds = "build/final/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
