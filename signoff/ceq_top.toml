@@ -9,6 +9,11 @@ synth = "build/synth/ceq_top.v"
 def = "build/final/6_final.def"
 gds = "build/final/6_final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["ps_data[15]", "ps_data[16]", "ps_data[17]", "ps_data[18]", "ps_data[19]", "ps_data[20]", "ps_data[21]", "ps_data[22]", "ps_data[23]", "ps_data[24]", "ps_data[25]", "ps_data[26]", "ps_data[27]", "ps_data[28]", "ps_data[29]", "ps_data[30]", "ps_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the path message's reserved bits and the byte-address bits of AXI4-Lite are ignored by the interface"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
