@@ -27,16 +27,18 @@ Findings
      - serious
      - Each lane keeps one error register set per carrier, selected by the
        cluster's carrier.
-     - Bench run with carrier 1's AMP at 0, every coefficient compared with
-       the model; RTL assertion that every update uses its own carrier's set.
+     - Bench run ``test=adapt`` (carrier 1's AMP at 0 first), every
+       coefficient compared with the model; RTL assertion that every update
+       uses its own carrier's set.
    * - R2
      - With input rms 30 LSB (P = 1,800, lead 10) and STEP 0, an error of 300
        shifted by 10 rounds to 0, so no tap moves.
      - serious
      - The error is broadcast unshifted with a shift count per antenna, and
        each lane shifts the product e x conj(x) with round half up.
-     - Model case e = 300, x = 30 gives 9; bench runs at several input
-       powers with STEP 0 and 15, matched to the model.
+     - Model self-check (e = 300, x = 30 gives 9); bench run ``test=power``
+       from zero input to full scale with STEP 0 and 15, matched to the
+       model.
    * - R3
      - A reset of one clock domain leaves the other side of a toggle
        handshake set, so a request is replayed or answered and never done; a
@@ -45,15 +47,17 @@ Findings
      - Each reset is carried into the other domain as a registered level and
        clears the crossing on both sides; no address is taken during either
        reset; a pending core access ends with SLVERR; events are sticky.
-     - Bench runs with each reset at every ``clk`` cycle of an AXI write and
-       read in both ``axi_clk`` phases.
+     - Bench run ``test=crossreset``: each reset at every ``clk`` cycle of an
+       AXI write and read of each kind, in both ``axi_clk`` phases; bench run
+       ``test=resets`` in mid-traffic.
    * - R4
      - During the reset no coefficient gate is enabled, so 6,144 coefficient
        registers never see a reset edge and stay unknown.
      - serious
      - Every clock-gate enable includes its domain's reset.
-     - Four-state simulation from an unknown start; gate-level runs from
-       random starts.
+     - The own four-state check from an all-unknown start (``make
+       check-xprop``); sign-off's gate-level runs from three random starts
+       and all ones (SO1).
    * - R5
      - The delay-line macros have no reset, so a path at a long delay reads
        unknown words for about 250 chips and corrupts the coefficients for
@@ -61,48 +65,52 @@ Findings
      - serious
      - The delay line is cleared to zero in 64 cycles after the core reset,
        and no schedule starts before the clear ends.
-     - Bench run with a path at the largest delay taken in the first cycle
-       after reset, chips matched to the model from the first.
+     - Bench run ``test=resets``: a path at delay 447 waits from the first
+       cycle after the reset, chips matched to the model from the first.
    * - R6
      - The chip buffers' pins are on the macro's bottom edge; mirrored, they
        would face the die edge.
      - serious
      - The chip buffers are placed R0 with their pins facing south into the
        core.
-     - Floorplan check on the placed design.
+     - Floorplan check on the placed design (P02), seen to fail on an MX
+       chip buffer.
    * - R7
      - ``axi_clk`` can reach the pins one divider delay after ``clk``, which
        fails hold on the paths between the clocks.
      - serious
      - A pin-to-pin tolerance of 0.15 ns is stated in the integration notes
        and added to the uncertainty between the clocks.
-     - Sign-off timing at the slow and fast corners.
+     - Sign-off slack at the slow and fast corners with the tolerance in the
+       SDC (R01, SO1): no negative hold slack.
    * - R8
      - A beat burst makes an overrun, and a dropped chip's write slots would
        be lost, leaving the writer behind for good.
      - moderate
      - The writer writes in the write slots and in every idle cycle, from a
        16-word queue, and a dropped chip does not take the writer's slots.
-     - Bench run with beats at cycles 100 to 105 followed by 300 regular
-       chips, matched to the model.
+     - Bench run ``test=burst``: the densest allowed beats after the first
+       chips, then regular chips, matched to the model.
    * - R9
      - The two-port macro's slow clock-to-output leaves no time for the
        bypass mux and the wire to the edge register.
      - moderate
      - Read data is captured at the macro pins, then the bypass, then the
        output register; the read latency is 3.
-     - Slow-corner timing from each chip buffer; bench read of the entry
-       written in the same cycle.
+     - Sign-off slack from each chip buffer's B_CLK (R01); the same-entry
+       read in the bench runs' despreader checks.
    * - R10
      - At 14 lanes a window at word offset 3 spans five words.
      - minor
      - The word count is ceil((LANES + 3) / 4).
-     - Bench windows at all four word offsets.
+     - Bench run ``test=windows``: windows at all four word offsets at 16
+       lanes, where one spans five words.
    * - R11
      - At 16 lanes about 15,800 registers do not fit 16 chains of 800.
      - minor
      - The chain count is ceil(registers / 800) for the chosen lane count.
-     - Scan shift simulation through every chain.
+     - 22 chains of at most 800 registers (P02); the own scan shift check
+       (``make check-scan``) through every chain.
 
 Second review
 -------------
@@ -124,5 +132,6 @@ Second review
      - moderate
      - Beats are discarded until the clear ends, and samples are counted from
        the first beat after it (the interface document gives the edge).
-     - Bench run with beats throughout the clear, chips matched to the model
-       and no overrun.
+     - Bench run ``test=resets``: beats in every cycle of the reset and the
+       clear, the first counted at R + 66, chips matched to the model and no
+       overrun.
