@@ -154,3 +154,4 @@ test:
 ci: test ci-flow check-floorplan early
 
 include scripts/checks.mk
+include flow/views.mk

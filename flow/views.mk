@@ -1,0 +1,81 @@
+VIEWS := $(BUILD)/views
+FINAL := $(BUILD)/final
+VIEW_FILES := ceq_top.gds ceq_top.def ceq_top.v ceq_top.lef ceq_top_slow.lib ceq_top_fast.lib \
+	ceq_top_slow.spef ceq_top_fast.spef func.sdc shift.sdc
+
+.PHONY: views signoff
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/logs/readback.log
+
+# the final stage writes its database with the GDS
+$(FINAL)/6_final.odb: $(FINAL)/6_final.gds ;
+
+# layout, netlist and constraints as built
+$(VIEWS)/ceq_top.gds: $(FINAL)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/ceq_top.def: $(FINAL)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(FINAL)/6_final.def $@
+
+$(VIEWS)/ceq_top.v: $(FINAL)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(FINAL)/6_final.v $@
+
+$(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract with the supply pins
+$(VIEWS)/sums/abstract.sha256: $(FINAL)/6_final.odb flow/views_abstract.tcl FORCE
+	$(call inputs_sum)
+
+$(VIEWS)/ceq_top.lef: $(VIEWS)/sums/abstract.sha256
+	@mkdir -p $(VIEWS)/logs
+	DATABASE=$(FINAL)/6_final.odb LEF=$@ \
+		$(ROUTER) -threads 4 -exit flow/views_abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+# parasitics, nominal and at both corners
+$(VIEWS)/sums/parasitics.sha256: $(FINAL)/6_final.odb flow/views_parasitics.tcl FORCE
+	$(call inputs_sum)
+
+$(VIEWS)/ceq_top_slow.spef $(VIEWS)/ceq_top_fast.spef &: $(VIEWS)/sums/parasitics.sha256
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	DATABASE=$(FINAL)/6_final.odb NOMINAL_SPEF=$(VIEWS)/work/ceq_top_nominal.spef \
+		SLOW_SPEF=$(VIEWS)/ceq_top_slow.spef FAST_SPEF=$(VIEWS)/ceq_top_fast.spef \
+		$(ROUTER) -threads 4 -exit flow/views_parasitics.tcl 2>&1 | tee $(VIEWS)/logs/parasitics.log
+
+# timing models, each corner in a session of its own, from the functional
+# constraints without their input driver and with scan_en timed as in the flow
+$(VIEWS)/work/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/sums/timing_slow.sha256 $(VIEWS)/sums/timing_fast.sha256: $(VIEWS)/sums/timing_%.sha256: \
+		$(FINAL)/6_final.odb $(VIEWS)/ceq_top_%.spef $(VIEWS)/work/func.sdc flow/views_timing.tcl FORCE
+	$(call inputs_sum,$*)
+
+$(VIEWS)/ceq_top_slow.lib $(VIEWS)/ceq_top_fast.lib: $(VIEWS)/ceq_top_%.lib: $(VIEWS)/sums/timing_%.sha256
+	@mkdir -p $(VIEWS)/logs
+	CORNER=$* DATABASE=$(FINAL)/6_final.odb SPEF=$(VIEWS)/ceq_top_$*.spef SDC=$(VIEWS)/work/func.sdc \
+		SCAN_EN_FREE=1 LIBERTY=$@ $(ROUTER) -threads 4 -exit flow/views_timing.tcl 2>&1 | tee $(VIEWS)/logs/timing_$*.log
+
+# abstract and models read back in a fresh session
+$(VIEWS)/logs/readback.log: $(VIEWS)/ceq_top.lef $(VIEWS)/ceq_top_slow.lib $(VIEWS)/ceq_top_fast.lib flow/views_readback.tcl
+	LEF=$(VIEWS)/ceq_top.lef LIBERTY="$(VIEWS)/ceq_top_slow.lib $(VIEWS)/ceq_top_fast.lib" \
+		openroad -no_splash -exit flow/views_readback.tcl 2>&1 | tee $@
+
+# Sign-off: the layout is rebuilt, then the views, the sign-off command and the
+# project's own checks run, each even where an earlier one failed. make -n runs
+# every line that calls make, so the sign-off command stands on a line of its own.
+SIGNOFF_FAILURES := $(BUILD)/signoff_target/failures
+
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_FAILURES))
+	rm -f $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
+	signoff run signoff/ceq_top.toml -j 8 || echo "signoff run" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory -k checks || echo checks >> $(SIGNOFF_FAILURES)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
+	@echo "make signoff: passed"
