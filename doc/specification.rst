@@ -290,7 +290,12 @@ Floorplan
 The core is sized for 56% utilization of standard cells and macros at first
 synthesis, at 1.6:1, wide east-west. The macros take 0.60 mm2 as drawn (eight
 delay-line macros of 784.48 x 64.36 um and two chip buffers of 702.83 x
-136.97 um).
+136.97 um). Synthesis at 16 lanes gives 1,586,010 um2 of cells, so cells and
+macros take 2,182,456 um2 and the core needs 3,897,243 um2, which is 2,497.1
+x 1,560.7 um at 1.6:1. Snapped to the rows and sites this is a core of
+2,496.5 x 1,557.4 um (56.1%) and, with the margin for the supply rings' pins,
+a die of 2,517.7 x 1,583.6 um (3,987,120 um2). This die outline is fixed at
+RTL freeze.
 
 The delay-line macros are in the north-west corner, in four pairs. In each
 pair the upper macro faces south and the lower one is mirrored to face north,
@@ -316,3 +321,11 @@ Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
 over the core and the macros (which cross the macros' Metal4 supply pins), and
 TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
 chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ce2e65, whose RTL every later commit keeps
+unchanged. The first whole sign-off runs were made on it. A later change of
+the RTL needs a reason from a report, a review or a failing test, and the die
+outline above stays as it is.
