@@ -46,7 +46,11 @@ south        ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``s_axi_aresetn``,
 ============ =================================================================
 
 Every input is registered at the block edge and every output comes from a
-register. Each interface's budget outside the block is given in the table
+register. The mode SDCs of the hand-off take each port's reference from the
+sign-off command's helper for the mean clock arrival at the registers (the
+procedure ``at_mean_arrival``), so a chip-level timer must provide that
+procedure or replace it by ``-clock`` and the measured arrival. The Liberty
+models already include the block's 5% derates and clock uncertainty. Each interface's budget outside the block is given in the table
 below, counted from the mean clock arrival at the block's registers. Inputs
 assume a hold of 0 ns outside the block. The sign-off models drive every input
 with ``sg13g2_buf_4`` and load every output with 10 fF.
@@ -69,11 +73,12 @@ cycles after it enters at ``sbus_in``.
 Power
 -----
 
-The supply pins are TopMetal1 straps (VDD and VSS). Signals are routed on
-Metal1 to Metal5, and TopMetal2 is free over the whole macro for the chip's
-own routing and grid. The chip's grid must connect to the TopMetal1 straps from
-TopMetal2. The block's share of the static IR-drop budget is given in the
-specification, and the chip's own drop adds to it.
+The supply pins are TopMetal1 straps (VDD and VSS, 33 each). Signals are
+routed on Metal1 to Metal5, and TopMetal2 is free over the whole macro for the
+chip's own routing and grid. The chip's grid must connect to the TopMetal1
+straps from TopMetal2. The block's own static drop, fed over those straps, is
+0.26% of the supply on the sustained workload (167.8 mW), and the chip's drop
+adds to it.
 
 Scan
 ----

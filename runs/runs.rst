@@ -53,3 +53,30 @@ reports it), area is the standard-cell area in um2.
      - not run
      - not run
      - 1,974,890
+   * - R01 clock tree and routing
+     - 9da512d
+     - GDS
+     - +0.093 (flow), +0.167 (sign-off)
+     - 0
+     - +0.051
+     - 442 tracks, no region over 100%
+     - 0
+     - 2,095,795
+   * - SO1 first whole sign-off
+     - layout before R01's margins
+     - sign-off, FAIL
+     - -0.355
+     - -0.543
+     - +0.057
+     - as R01
+     - 0
+     - 2,042,100
+   * - SO2 whole sign-off
+     - 9da512d layout
+     - sign-off, PASS
+     - +0.167
+     - 0
+     - +0.051
+     - as R01
+     - 0
+     - 2,095,795

@@ -9,30 +9,42 @@ buffers for the despreader. The core runs at 155 MHz and the AXI4-Lite
 registers at 77.5 MHz. The block holds eight 64x64 delay-line SRAMs and two
 256x32 two-port chip buffers.
 
-![placed layout](runs/P02_placed.png)
+![routed layout](doc/layout.png)
 
-The design is **not signed off**. It is placed on its designed floorplan; the
-clock tree, routing, GDS and the whole sign-off run are still open.
+The design is signed off: the whole sign-off run SO2 on the routed layout of
+commit 9da512d (RTL frozen at 9ce2e65) ended in SIGNOFF PASS, and the
+project's own checks passed on the same layout. The run records are in
+`runs/`, and `runs/signoff.csv` holds the recorded figures.
 
 ## Targets and results
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 155 MHz (6.4516 ns) | WNS +0.394 ns after placement, ideal clocks | P02, 6e2e96d |
-| Register clock | 77.5 MHz, synchronous | met after placement, ideal clocks | P02, 6e2e96d |
-| Hold after placement | 0 ns or more | +0.024 ns | P02, 6e2e96d |
-| Cells | about 95,000 | 94,046 synthesized, 113,455 placed instances | S01, P02 |
-| Lanes | 12 planned, 6 to 16 | 16, nearest 95,000 cells | S01, 209a8a9 |
-| Starting utilization | 56% | 56.1%, 66.1% after placement | P02, 6e2e96d |
-| Aspect ratio | 1.6:1, wide east-west | core 2,496.5 x 1,557.4 um | P02, 6e2e96d |
-| Throughput | 34 cycles per chip interval at most | 34 | bench `test=workload`, 9ce2e65 |
-| Error loop | at most 11 cycles | 11, asserted on every update pass | bench, 9ce2e65 |
-| Searcher bus latency | exactly 2 | 2, asserted in every cycle | bench, 9ce2e65 |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains of at most 788 | P02, 6e2e96d |
-| Port budgets, drivers, loads, derates | the specification's | early sign-off passes (sdc, constrained, exceptions) | P02, 6e2e96d |
-| Setup and hold at slow and fast, extracted | no negative slack | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup slack +0.167 ns | SO2 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met in the same analysis | SO2 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns (func and shift) | SO2 |
+| Scan shift | 25 MHz | setup +17.575 ns, hold +0.051 ns | SO2 |
+| Port budgets, drivers, loads, derates | the specification's | sdc, constrained and clocks checks pass; port register skew 0.125 ns | SO2 |
+| Cells | about 95,000 | 94,036 synthesized, 120,142 placed | SO2 |
+| Lanes | 12 planned, 6 to 16 | 16, nearest 95,000 cells | S01 |
+| Starting utilization | 56% | 56.1% (69.2% after routing) | P02, SO2 |
+| Outline | 1.6:1, wide east-west | die 2,517.7 x 1,583.6 um | P02 |
+| Throughput | 34 cycles per chip interval at most | 34 | bench `test=workload`, SO2 |
+| Error loop | at most 11 cycles | 11, asserted on every update pass | bench, SO2 |
+| Searcher bus latency | exactly 2 | 2, asserted in every cycle | bench, SO2 |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains of at most 788, all shift through | P02, own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | SO2, own check |
+| Static IR drop | 3% per rail | 0.26% (3.1 mV) | SO2 |
+| Router DRC, antennas, DRC, LVS | clean | clean (kit's main and extra rules) | SO2 |
+| Power | | 167.8 mW on the sustained workload | SO2 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; two survivors | SO2 |
+
+Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
+covers it), the inside of the kit's SRAM macros, and glitch power. Two mutants
+survive within the bar: the window accumulator's reset, which no output can
+show because the accumulator is loaded at the first window of every carrier,
+and the reset value of the word queue's read pointer, which the bench does not
+yet catch.
 
 ## Using the repository
 
@@ -40,11 +52,22 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesizes and
-places the full design, holds the placement to the floorplan and scan targets,
-and runs the early sign-off on the placed design. Other targets: `make test`
-(the bench through sign-off), `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make early`.
+It runs the sign-off command's lock, design, bench and mutant checks, takes
+the full design through synthesis, placement, clock tree and detailed routing
+(failing on any unconstrained endpoint, unmatched constraint, illegal macro,
+unconnected supply, unrouted net, router DRC marker or negative slack that
+`signoff/pending` does not list), proves the routed netlist equal to the RTL,
+holds the placement to the floorplan and scan targets, and runs the early
+sign-off on the placed design. It takes about 8 minutes on 8 cores.
+
+`make signoff` rebuilds every stage to GDS from a clean checkout, writes the
+hand-off views and runs the whole sign-off and the own checks (about 80
+minutes, most of it in the DRC deck). `make views` writes the GDS, DEF, LEF,
+routed netlist, SPEF and Liberty at the slow and fast corners, and the SDC of
+each mode, into `build/views/`. Other targets: `make test`, `make synth`,
+`make floorplan`, `make place`, `make cts`, `make groute`, `make route`,
+`make final`, `make checks` (check-exceptions, check-xprop, check-scan,
+check-tm2), `make check-floorplan`, `make early`.
 
 The project needs the sign-off command `signoff` (it is the project's
 sign-off, and `signoff/ceq_top.toml` configures it), OpenROAD-flow-scripts in
