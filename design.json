@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=workload",
       "+test=registers",
-      "+test=crossreset"
+      "+test=crossreset",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

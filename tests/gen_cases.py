@@ -573,11 +573,49 @@ def case_workload():
     return case
 
 
+def case_restart():
+    """core resets, each followed by the densest allowed beats from the first counted edge on"""
+    case = Case("restart", 707)
+    signal = Signal(case.rng, -12.0)
+    case.configure(3, [(1, 600), (2, 800)], [0x0F0F0, 0x13579])
+    clusters = (0, 1, 8, 9)
+
+    # reset length, first counted beat at R + 66 + offset, discarded beats before it
+    restarts = [(2, 0, False), (2, 1, True), (3, 2, False), (2, 3, True),
+                (5, 4, False), (2, 6, True), (4, 9, False), (2, 14, True)]
+    for number, (length, offset, discarded) in enumerate(restarts):
+        case.quiet()
+        case.sync()
+        start = case.edge + 10
+        release = case.core_reset(start, length)
+        first = release + model.CLEAR_EDGES + offset
+        if discarded:
+            for edge in range(start, release + model.CLEAR_EDGES):
+                case.beat(edge, signal.next())
+
+        # the configuration stays, the cluster table starts over
+        for index, cluster in enumerate(clusters):
+            delay = model.DELAY_MIN + (number + 5 * index) % 12
+            case.path(release + 8 + index, path_message(cluster, (number + index) & 1, 1, delay))
+
+        for beat in range(6):
+            case.beat(first + beat, signal.next())
+        edges = case.nominal_beats(first + 26, 100, signal)
+        case.check_beats(release + model.CLEAR_EDGES)
+        case.edge = edges[-1]
+        case.quiet()
+        assert case.model.queue_peak <= 12, "allowed beats overflow the model's word queue"
+        case.check_counters()
+        case.dump(clusters=clusters)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     if not model.selftest():
         return 1
-    for build in (case_adapt, case_windows, case_power, case_burst, case_resets, case_workload):
+    for build in (case_adapt, case_windows, case_power, case_burst, case_resets, case_workload,
+                  case_restart):
         build().finish()
     return 0
 
