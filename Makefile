@@ -149,7 +149,7 @@ clean-layout:
 # the bench and design checks of sign-off, the README's test command
 .PHONY: test ci
 test:
-	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 ci: test ci-flow check-floorplan early
 

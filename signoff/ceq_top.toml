@@ -4,6 +4,11 @@ patience = 4
 
 related_clocks = [["clk", "axi_clk"]]
 
+# The limits file plans twice the specification's 95,000 cells, so the size
+# bar is tightened back to 1.5 times 95,000 (142,500 cells).
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/synth/ceq_top.v"
 def = "build/final/6_final.def"
@@ -38,3 +43,12 @@ reason = "scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the die outline of RTL freeze: 3,987,123 um2, 2,517.7 x 1,583.6 um
+[[goal]]
+figure = "die_width_um"
+max = 2517.7
+
+[[goal]]
+figure = "die_height_um"
+max = 1583.7
