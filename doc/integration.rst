@@ -46,12 +46,13 @@ south        ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``s_axi_aresetn``,
 ============ =================================================================
 
 Every input is registered at the block edge and every output comes from a
-register. The mode SDCs of the hand-off take each port's reference from the
-sign-off command's helper for the mean clock arrival at the registers (the
-procedure ``at_mean_arrival``), so a chip-level timer must provide that
-procedure or replace it by ``-clock`` and the measured arrival. The Liberty
-models already include the block's 5% derates and clock uncertainty. Each interface's budget outside the block is given in the table
-below, counted from the mean clock arrival at the block's registers. Inputs
+register. In the mode SDCs of the hand-off each port delay counts from the
+clock pin of one of the block's registers (``-reference_pin``), chosen at the
+mean clock arrival when the views are written, so the files need no other
+procedure. The
+Liberty models already include the block's 5% derates and clock uncertainty.
+Each interface's budget outside the block is given in the table below,
+counted from the mean clock arrival at the block's registers. Inputs
 assume a hold of 0 ns outside the block. The sign-off models drive every input
 with ``sg13g2_buf_4`` and load every output with 10 fF.
 

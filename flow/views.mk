@@ -22,9 +22,24 @@ $(VIEWS)/ceq_top.v: $(FINAL)/6_final.gds
 	@mkdir -p $(@D)
 	cp $(FINAL)/6_final.v $@
 
-$(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints of each mode with the port budgets written out, read back in a
+# session of their own to the same worst slacks
+$(VIEWS)/sums/sdc_func.sha256 $(VIEWS)/sums/sdc_shift.sha256: $(VIEWS)/sums/sdc_%.sha256: \
+		$(FINAL)/6_final.odb $(VIEWS)/ceq_top_slow.spef constraints/%.sdc flow/views_sdc.tcl FORCE
+	$(call inputs_sum,$*)
+
+$(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: $(VIEWS)/sums/sdc_%.sha256
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	DATABASE=$(FINAL)/6_final.odb SPEF=$(VIEWS)/ceq_top_slow.spef SDC=constraints/$*.sdc OUTPUT=$(VIEWS)/work/$*.sdc \
+		$(ROUTER) -threads 4 -exit flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*.log
+	DATABASE=$(FINAL)/6_final.odb SPEF=$(VIEWS)/ceq_top_slow.spef SDC=$(VIEWS)/work/$*.sdc \
+		$(ROUTER) -threads 4 -exit flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$*_readback.log
+	grep '^worst slack' $(VIEWS)/logs/sdc_$*.log > $(VIEWS)/work/$*_slack.txt
+	grep '^worst slack' $(VIEWS)/logs/sdc_$*_readback.log > $(VIEWS)/work/$*_slack_readback.txt
+	test $$(wc -l < $(VIEWS)/work/$*_slack.txt) -eq 2
+	cmp $(VIEWS)/work/$*_slack.txt $(VIEWS)/work/$*_slack_readback.txt
+	! grep -n -e at_mean_arrival -e '^source' $(VIEWS)/work/$*.sdc
+	cp $(VIEWS)/work/$*.sdc $@
 
 # abstract with the supply pins
 $(VIEWS)/sums/abstract.sha256: $(FINAL)/6_final.odb flow/views_abstract.tcl FORCE
