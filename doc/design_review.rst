@@ -134,4 +134,7 @@ Second review
        the first beat after it (the interface document gives the edge).
      - Bench run ``test=resets``: beats in every cycle of the reset and the
        clear, the first counted at R + 66, chips matched to the model and no
-       overrun.
+       overrun. Bench run ``test=restart``: eight core resets of two to five
+       cycles, each followed by the densest allowed beats, the first of them
+       between R + 66 and R + 80, with and without discarded beats before
+       them.

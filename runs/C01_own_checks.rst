@@ -45,5 +45,17 @@ TopMetal2 spacing, on a small GDS with two 6 um straps 3 um apart over 60 um
     3.000 um between (60,9;0,9) and (0,6;60,6)
     check-tm2: FAIL 1 TopMetal2 runs over 50 um beside a line wider than 5 um are closer than 5 um (TM2.bR)
 
+Hand-off constraints, written out by ``make views`` and read back in a
+session of their own, must give the same worst slacks as the project's
+constraints (func: +0.0927 ns setup, +0.1559 ns hold, slow corner, the flow's
+own extraction). A copy of the written functional SDC with the ``clk`` period
+cut to 6.3516 ns fails the comparison, and the project's SDC, which sources
+the sign-off command's procedures, fails the guard against them::
+
+    worst slack max -5.6970
+    build/views/work/func_slack.txt /var/cache/ceq_scratch/bad_slack.txt differ: byte 17, line 1
+    1:source /opt/signoff/sdc.tcl
+    37:set core [at_mean_arrival clk]
+
 The floorplan check's failing case is in P02. Each check also fails when its
 input file, tool or pass line is missing.

@@ -80,3 +80,21 @@ reports it), area is the standard-cell area in um2.
      - as R01
      - 0
      - 2,095,795
+   * - SO3 make signoff, clean checkout
+     - 70da412
+     - sign-off, PASS
+     - +0.167
+     - 0
+     - +0.051
+     - as R01
+     - 0
+     - 2,095,795
+   * - SO4 whole sign-off, release bars
+     - 0abaf6f, layout as SO3
+     - sign-off, PASS
+     - +0.167
+     - 0
+     - +0.051
+     - as R01
+     - 0
+     - 2,095,795

@@ -11,10 +11,12 @@ registers at 77.5 MHz. The block holds eight 64x64 delay-line SRAMs and two
 
 ![routed layout](doc/layout.png)
 
-The design is signed off: the whole sign-off run SO2 on the routed layout of
-commit 9da512d (RTL frozen at 9ce2e65) ended in SIGNOFF PASS, and the
-project's own checks passed on the same layout. The run records are in
-`runs/`, and `runs/signoff.csv` holds the recorded figures.
+The design is signed off. `make signoff` in a clean checkout of commit
+70da412 rebuilt the layout to GDS and ended in SIGNOFF PASS with the own
+checks passing (SO3), and the whole sign-off with the release bars passed at
+commit 0abaf6f on the same layout (SO4). The RTL is frozen at 9ce2e65 and the
+layout flow has been unchanged since 9da512d. The run records are in `runs/`,
+and `runs/signoff.csv` holds the recorded figures.
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ project's own checks passed on the same layout. The run records are in
 | Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns (func and shift) | SO2 |
 | Scan shift | 25 MHz | setup +17.575 ns, hold +0.051 ns | SO2 |
 | Port budgets, drivers, loads, derates | the specification's | sdc, constrained and clocks checks pass; port register skew 0.125 ns | SO2 |
-| Cells | about 95,000 | 94,036 synthesized, 120,142 placed | SO2 |
+| Cells | about 95,000 (sign-off bar 142,500) | 94,036 synthesized (90,155 without buffers and ties), 120,142 placed | SO4 |
 | Lanes | 12 planned, 6 to 16 | 16, nearest 95,000 cells | S01 |
 | Starting utilization | 56% | 56.1% (69.2% after routing) | P02, SO2 |
 | Outline | 1.6:1, wide east-west | die 2,517.7 x 1,583.6 um | P02 |
@@ -35,16 +37,29 @@ project's own checks passed on the same layout. The run records are in
 | Scan | full scan, ceil(registers / 800) chains | 22 chains of at most 788, all shift through | P02, own check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | SO2, own check |
 | Static IR drop | 3% per rail | 0.26% (3.1 mV) | SO2 |
-| Router DRC, antennas, DRC, LVS | clean | clean (kit's main and extra rules) | SO2 |
+| Router DRC, antennas, DRC, LVS | clean | clean (kit's main and extra rules) | SO2, SO3, SO4 |
 | Power | | 167.8 mW on the sustained workload | SO2 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; two survivors | SO2 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%; 29 of 30 and 20 of 20 | SO4 |
 
 Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
-covers it), the inside of the kit's SRAM macros, and glitch power. Two mutants
-survive within the bar: the window accumulator's reset, which no output can
-show because the accumulator is loaded at the first window of every carrier,
-and the reset value of the word queue's read pointer, which the bench does not
-yet catch.
+covers it), the inside of the kit's SRAM macros, and glitch power. The release
+run leaves out the kit's extra DRC rules at this size, so they come from SO2
+and SO3 on the same GDS. One mutant survives within the bar: the window
+accumulator's reset, which no output can show because the accumulator is
+loaded at the first window of every carrier.
+
+Open points and known weaknesses:
+
+- The limits file plans 190,000 cells, twice the specification's estimate, so
+  its size check would pass up to 285,000 cells. The sign-off configuration
+  tightens the size ratio to 0.75 (a bar of 142,500 cells), and
+  `signoff/pending` lists the planned size as still to be corrected in the
+  limits file.
+- An assertion of the lane (the update's error and shift) fails on the first
+  clock edge when the RTL is simulated from random register values before any
+  reset, because its disable term reads the synchronized reset, which is
+  random then too. It is a simulation-only fault of the assertion. Sign-off's
+  gate-level runs from random starts pass, and carry no RTL assertions.
 
 ## Using the repository
 
@@ -52,22 +67,23 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, takes
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes
 the full design through synthesis, placement, clock tree and detailed routing
 (failing on any unconstrained endpoint, unmatched constraint, illegal macro,
 unconnected supply, unrouted net, router DRC marker or negative slack that
 `signoff/pending` does not list), proves the routed netlist equal to the RTL,
 holds the placement to the floorplan and scan targets, and runs the early
-sign-off on the placed design. It takes about 8 minutes on 8 cores.
+sign-off on the placed design. It takes about 7 minutes on 8 cores.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, writes the
 hand-off views and runs the whole sign-off and the own checks (about 80
 minutes, most of it in the DRC deck). `make views` writes the GDS, DEF, LEF,
 routed netlist, SPEF and Liberty at the slow and fast corners, and the SDC of
-each mode, into `build/views/`. Other targets: `make test`, `make synth`,
-`make floorplan`, `make place`, `make cts`, `make groute`, `make route`,
-`make final`, `make checks` (check-exceptions, check-xprop, check-scan,
-check-tm2), `make check-floorplan`, `make early`.
+each mode with the port budgets written out, into `build/views/`. Other
+targets: `make test`, `make synth`, `make floorplan`, `make place`,
+`make cts`, `make groute`, `make route`, `make final`, `make checks`
+(check-exceptions, check-xprop, check-scan, check-tm2), `make check-floorplan`,
+`make early`.
 
 The project needs the sign-off command `signoff` (it is the project's
 sign-off, and `signoff/ceq_top.toml` configures it), OpenROAD-flow-scripts in
