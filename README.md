@@ -55,10 +55,13 @@ Open points and known weaknesses:
   tightens the size ratio to 0.75 (a bar of 142,500 cells), and
   `signoff/pending` lists the planned size as still to be corrected in the
   limits file.
-- An assertion of the lane (the update's error and shift) fails on the first
-  clock edge when the RTL is simulated from random register values before any
-  reset, because its disable term reads the synchronized reset, which is
-  random then too. It is a simulation-only fault of the assertion. Sign-off's
+- The error-loop assertion of `ceq_top` and the two update assertions of
+  each lane fail on the first clock edge when the RTL is simulated from
+  random register values before any reset, because their disable term reads
+  the synchronized core reset, which is random then too. In the simulator's
+  random start (seeds 3 and 11, every bench run), every run with seed 11
+  failed so (32 failures in `test=registers`, all at the first edge,
+  3.226 ns) while the bench's own checks passed, and seed 3 passed. The fault is in the assertions only. Sign-off's
   gate-level runs from random starts pass, and carry no RTL assertions.
 
 ## Using the repository
