@@ -98,3 +98,12 @@ reports it), area is the standard-cell area in um2.
      - as R01
      - 0
      - 2,095,795
+   * - SO5 make signoff, clean checkout
+     - 69e1a25
+     - sign-off, PASS
+     - +0.167
+     - 0
+     - +0.051
+     - as R01
+     - 0
+     - 2,095,795

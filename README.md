@@ -12,11 +12,11 @@ registers at 77.5 MHz. The block holds eight 64x64 delay-line SRAMs and two
 ![routed layout](doc/layout.png)
 
 The design is signed off. `make signoff` in a clean checkout of commit
-70da412 rebuilt the layout to GDS and ended in SIGNOFF PASS with the own
-checks passing (SO3), and the whole sign-off with the release bars passed at
-commit 0abaf6f on the same layout (SO4). The RTL is frozen at 9ce2e65 and the
-layout flow has been unchanged since 9da512d. The run records are in `runs/`,
-and `runs/signoff.csv` holds the recorded figures.
+69e1a25 rebuilt the layout to GDS and ended in SIGNOFF PASS, with the own
+checks passing (SO5), and the whole sign-off with the release bars passed at
+commit 0abaf6f on the same layout (SO4). The RTL is frozen at 9ce2e65, and
+the layout has been rebuilt identically since 9da512d (R01). The run records
+are in `runs/`, and `runs/signoff.csv` holds the recorded figures.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ and `runs/signoff.csv` holds the recorded figures.
 | Scan | full scan, ceil(registers / 800) chains | 22 chains of at most 788, all shift through | P02, own check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | SO2, own check |
 | Static IR drop | 3% per rail | 0.26% (3.1 mV) | SO2 |
-| Router DRC, antennas, DRC, LVS | clean | clean (kit's main and extra rules) | SO2, SO3, SO4 |
+| Router DRC, antennas, DRC, LVS | clean | clean (kit's main and extra rules) | SO2, SO4, SO5 |
 | Power | | 167.8 mW on the sustained workload | SO2 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%; 29 of 30 and 20 of 20 | SO4 |
 
