@@ -44,7 +44,7 @@ are in `runs/`, and `runs/signoff.csv` holds the recorded figures.
 Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
 covers it), the inside of the kit's SRAM macros, and glitch power. The release
 run leaves out the kit's extra DRC rules at this size, so they come from SO2
-and SO3 on the same GDS. One mutant survives within the bar: the window
+and SO5 on the same layout. One mutant survives within the bar: the window
 accumulator's reset, which no output can show because the accumulator is
 loaded at the first window of every carrier.
 
