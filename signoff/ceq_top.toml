@@ -11,10 +11,14 @@ related_clocks = [["clk", "axi_clk"]]
 [limits]
 size_ratio = 0.75
 
+# the layout under judgement, build/ unless given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ceq_top.v"
-def = "build/final/6_final.def"
-gds = "build/final/6_final.gds"
+synth = "$build/synth/ceq_top.v"
+def = "$build/final/6_final.def"
+gds = "$build/final/6_final.gds"
 
 [[allow]]
 what = "unread_input"
