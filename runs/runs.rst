@@ -188,3 +188,12 @@ reports it), area is the standard-cell area in um2.
      - as R01
      - 0
      - 2,095,795
+   * - W01 power by group, unit and register class
+     - 047cc3b, layout of 9a085f7 (as R01)
+     - sign-off power check, 167.78 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -4,7 +4,7 @@ REPORTS := $(BUILD)/reports
 GROWTH_STAGES := synthesis:floorplan/1_synth floorplan:floorplan/2_floorplan place:place/3_place \
 	cts:cts/4_cts groute:groute/5_1_grt route:route/5_route eco:eco/5_eco final:final/6_final
 
-.PHONY: reports report-growth report-paths report-insertion doc-picture
+.PHONY: reports report-growth report-paths report-insertion report-power doc-picture
 reports: report-growth report-paths report-insertion
 
 report-growth: $(BUILD)/final/6_final.gds
@@ -31,3 +31,19 @@ report-insertion: $(BUILD)/final/6_final.gds
 
 doc-picture: $(BUILD)/final/6_final.gds flow/unit_picture.py
 	$(PYTHON_EXE) flow/unit_picture.py $(BUILD)/final/6_final.def doc/floorplan.png
+
+# power by group, unit and register class, from the sign-off power check's table
+POWER_TABLE ?= $(BUILD)/signoff/ceq_top/power/instances.tsv
+POWER_FIGURES ?= $(dir $(POWER_TABLE))../report.json
+POWER_NETLIST ?= $(BUILD)/final/6_final.v
+POWER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+report-power: $(REPORTS)/power.txt
+
+$(REPORTS)/power.txt: $(POWER_TABLE) $(POWER_FIGURES) $(POWER_NETLIST) scripts/report_power.py
+	mkdir -p $(@D)
+	python3 scripts/report_power.py $(POWER_TABLE) --figures $(POWER_FIGURES) --netlist $(POWER_NETLIST) \
+		$(addprefix --lef ,$(POWER_LEFS)) > $@
+	cat $@
