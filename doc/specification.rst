@@ -262,10 +262,59 @@ Clock gating
 ------------
 
 Every clock gate is a ``ceq_clock_gate``, whose test enable is ``scan_en``.
-Each coefficient register-file entry has its own gate, enabled for an update
-write, an AXI write or the core reset. Every gate enable includes the reset of
-its domain, so that a synchronous reset reaches the registers behind a closed
-gate.
+Every gate enable includes the reset of its domain, so that a synchronous
+reset reaches the registers behind a closed gate. The gates are of two kinds.
+Each coefficient register-file entry and each error register set has its own
+gate, opened for a write. The read pipeline is gated by stage, so that a stage
+loads only in the cycles that carry data of a read of the schedule:
+
+============================ ========== ====================== =========================
+Group                        Load edge  Enable                 Open in a chip interval
+============================ ========== ====================== =========================
+capture registers of bank b  1          bank b was read         reads of bank b
+gather registers             2          a read was made         32 of 40.36 cycles
+lane input and operand       3          a read was made         32 of 40.36 cycles
+lane products                4          a read was made         32 of 40.36 cycles
+lane sums                    5          a read was made         32 of 40.36 cycles
+lane delta                   6          an update read          16 of 40.36 cycles
+============================ ========== ====================== =========================
+
+A read is a filter or update slot whose cluster is enabled (update slots only
+with adaptation on for the carrier). A window of 16 samples takes four or five
+of the eight banks, so each bank's capture registers load in about half of
+the cycles. In every other cycle a stage holds its last value, and the stages
+behind it see no change. No stage is read in a cycle in which it holds: the
+reduction adds a window only when the window's read was made, and a
+coefficient is written only from the delta of an update read.
+
+The enables are registers of the scheduler (``capture_enable``, and bits of
+the read pipeline for the other stages), so each enable has a whole cycle
+from its register to the gates, less the early clock of the gate. Each lane
+has its own four stage gates, placed by the tree builder beside the lane's
+registers, and the enables are broadcast to the lanes like the other lane
+controls. The clock-gating checks of the gates are timed as setup and hold
+checks in both modes.
+
+The coefficient write data must not change without a write, because a
+register behind a closed gate still draws power when its D input toggles.
+The write data is formed from the delta register and the entry that
+``update_cluster`` selects. Both now hold between update writes: the delta
+stage is gated, and ``update_cluster`` is a register of the scheduler that
+loads only for an update read. The cluster, antenna and rotation fields of
+the read pipeline move on only with a slot that uses them, so the lane
+controls hold as well. Between update passes the write data changes only
+after the last write of a pass, once, and at an AXI write.
+
+Within a pass the write data still changes at every write. The register file
+therefore passes it to its entries in four groups of four, and a group's
+data is held at zero except in a cycle that writes one of its entries. An
+entry's D inputs then change at the writes of its own group only, four times
+in a pass in cluster order, and once more when the group's data returns to
+zero.
+
+In shift mode ``scan_en`` opens every gate, so every register shifts at every
+edge. Assertion-only state (the flags that wait for the first core reset) is
+left out of synthesis.
 
 Reset distribution
 ------------------

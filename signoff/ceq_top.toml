@@ -58,3 +58,8 @@ max = 2517.7
 [[goal]]
 figure = "die_height_um"
 max = 1583.7
+
+# release 1.1: a fifth below the 167.8 mW of release 1.0 on the same workload
+[[goal]]
+figure = "power_mw"
+max = 134
