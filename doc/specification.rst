@@ -230,6 +230,12 @@ but never between its read and its write.
 The chip y_c is written to chip buffer c at edge 9 after the carrier's last
 filter read, and the write pointer moves at that edge.
 
+The stages from the capture registers to the lane's delta load only in the
+cycles that carry a read's data, and hold otherwise (clock gating). The
+cycle at which each stage loads for a read is the one in the tables above,
+so the schedule, the error loop and the latencies are those of a pipeline
+that loads in every cycle.
+
 Chip buffers
 ------------
 
@@ -315,6 +321,60 @@ zero.
 In shift mode ``scan_en`` opens every gate, so every register shifts at every
 edge. Assertion-only state (the flags that wait for the first core reset) is
 left out of synthesis.
+
+Transition limits
+-----------------
+
+Both modes limit the transition time to 1.0 ns at every pin and to 0.3 ns at
+every pin of the clock trees. The scan shift mode keeps the functional values,
+since it times the same wires.
+
+The values follow from the core clock's period (6.4516 ns) and the slow corner
+(1.08 V, 125 C) of the kit's Liberty. The standard cells are characterized for
+input transitions up to 2.507 ns, which is also their own limit, and the
+memories up to 0.595 ns at every input and clock pin, which is theirs. Nearly
+every register is the single-strength scan register ``sg13g2_sdfrbpq_1``,
+whose setup time grows with the transition at its data input:
+
+=================== ============
+Transition at D     Setup time
+=================== ============
+0.019 ns            0.34 ns
+0.516 ns            0.51 ns
+1.0 ns              0.59 ns
+1.263 ns            0.64 ns
+2.1 ns              0.74 ns
+2.507 ns            0.78 ns
+=================== ============
+
+Each figure is the worse of a rising and a falling input, at a clock
+transition of 0.019 ns, and those at 1.0 and 2.1 ns are interpolated in the
+table.
+
+Without a limit of its own, the layout of release 1.0 let data transitions
+reach 2.12 ns, a third of the period, on a wire into a lane register, where the
+setup time is 0.69 ns (T11). The limit of 1.0 ns, about a sixth of the period,
+holds the setup time to 0.59 ns, 0.25 ns above that of the sharpest edge. The
+memories' 0.595 ns would save another 0.08 ns, but release 1.0 has four times
+as many pins over 0.6 ns as over 1.0 ns at the slow corner (9,958 against
+2,310, T11), and the layout's repair keeps 40% of a limit in hand, so it would
+buffer towards 0.36 ns. The memory pins keep their 0.595 ns from their
+Liberty.
+
+The clock-path limit of 0.3 ns is under 5% of the period and half of the
+memories' limit at their clock pins. A clock transition of 0.3 ns lengthens a
+register's clock-to-output by 0.12 ns (from 0.39 to 0.51 ns at 23 fF) and its
+hold time by up to 0.09 ns against the sharpest edge, so the spread of launch
+times between the leaves of one tree stays within the setup uncertainty of
+0.19 ns.
+
+The clock trees are built to meet the limit at the slow corner. An own check
+(``make check-clock-slew``) traces both trees on the final layout from their
+clock ports through buffers, inverters and clock gates to the clock pins of
+the registers and memories, reads the transition at each of their pins at the
+slow, typical and fast corners in both modes, with the extracted parasitics of
+the hand-off views, and fails where one is over the clock-path limit of the
+mode's constraints.
 
 Reset distribution
 ------------------

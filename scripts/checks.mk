@@ -3,8 +3,8 @@ include tools/sim.mk
 CHECKS := $(BUILD)/checks
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-exceptions check-xprop check-random-start check-scan check-tm2
-checks: check-exceptions check-xprop check-random-start check-scan check-tm2
+.PHONY: checks check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew check-clock-slew-bad-input
+checks: check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew
 
 # no timing exception on the gather, reduction or error broadcast, in any mode
 EXCEPTION_SDC ?= $(wildcard constraints/*.sdc)
@@ -48,3 +48,40 @@ TM2_GDS ?= $(BUILD)/final/6_final.gds
 
 check-tm2: $(TM2_GDS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_GDS)
+
+# Slew at every pin of the clock trees of the final layout, against the
+# constraints' clock-path limit, at each corner and in each mode. The slow and
+# fast parasitics are the hand-off views', and the typical ones their nominal
+# extraction.
+CLOCK_SLEW_DEF ?= $(BUILD)/final/6_final.def
+CLOCK_SLEW_SPEF_SLOW ?= $(BUILD)/views/ceq_top_slow.spef
+CLOCK_SLEW_SPEF_TYPICAL ?= $(BUILD)/views/work/ceq_top_nominal.spef
+CLOCK_SLEW_SPEF_FAST ?= $(BUILD)/views/ceq_top_fast.spef
+CLOCK_SLEW_RUNS := slow:$(CLOCK_SLEW_SPEF_SLOW) typical:$(CLOCK_SLEW_SPEF_TYPICAL) fast:$(CLOCK_SLEW_SPEF_FAST)
+
+check_clock_slew = CORNER=$(1) MODE=$(2) DEF=$(3) SPEF=$(4) $(5) \
+	openroad -threads 1 -no_splash -exit scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew/$(6).log 2>&1
+
+check-clock-slew: $(CLOCK_SLEW_SPEF_SLOW) $(CLOCK_SLEW_SPEF_FAST)
+	@mkdir -p $(CHECKS)/clock_slew
+	status=0; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	  corner=$${run%%:*}; \
+	  for mode in func shift; do \
+	    $(call check_clock_slew,$$corner,$$mode,$(CLOCK_SLEW_DEF),$${run#*:},,$${corner}_$$mode) || status=1; \
+	    grep -e '^FAIL' -e ' worst ' -e ' checked ' -e '^check-clock-slew' $(CHECKS)/clock_slew/$${corner}_$$mode.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must fail on a limit below the tree's slews, and on a layout whose
+# core clock tree is cut from its port.
+check-clock-slew-bad-input: $(CLOCK_SLEW_SPEF_SLOW)
+	@mkdir -p $(CHECKS)/clock_slew/bad
+	! $(call check_clock_slew,slow,func,$(CLOCK_SLEW_DEF),$(CLOCK_SLEW_SPEF_SLOW),CLOCK_SLEW_LIMIT=0.05,bad/low_limit)
+	grep -q 'pins over the clock-path limit' $(CHECKS)/clock_slew/bad/low_limit.log
+	sed -E 's/^( *- clk \( PIN clk \)) .*(\+ USE CLOCK)/\1 \2/' $(CLOCK_SLEW_DEF) > $(CHECKS)/clock_slew/bad/cut.def
+	! cmp -s $(CLOCK_SLEW_DEF) $(CHECKS)/clock_slew/bad/cut.def
+	! $(call check_clock_slew,slow,func,$(CHECKS)/clock_slew/bad/cut.def,$(CLOCK_SLEW_SPEF_SLOW),,bad/cut_tree)
+	grep -q 'not reached from a clock port' $(CHECKS)/clock_slew/bad/cut_tree.log
+	@echo "check-clock-slew-bad-input: the check failed on both bad inputs"
