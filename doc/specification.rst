@@ -298,8 +298,10 @@ the read pipeline for the other stages), so each enable has a whole cycle
 from its register to the gates, less the early clock of the gate. Each lane
 has its own four stage gates, placed by the tree builder beside the lane's
 registers, and the enables are broadcast to the lanes like the other lane
-controls. The clock-gating checks of the gates are timed as setup and hold
-checks in both modes.
+controls. The enable pins of the gates are timed by clock-gating setup and
+hold checks. Their test enable is ``scan_en``, a static test signal whose
+change between shift and capture is not timed, as the integration notes
+state.
 
 The coefficient write data must not change without a write, because a
 register behind a closed gate still draws power when its D input toggles.
@@ -317,6 +319,13 @@ data is held at zero except in a cycle that writes one of its entries. An
 entry's D inputs then change at the writes of its own group only, four times
 in a pass in cluster order, and once more when the group's data returns to
 zero.
+
+Two more inputs are held for the same reason. The lane's shifter takes the
+sums only in cycles that load the delta, and sees zero otherwise, so the
+filter sums reach neither it nor the delta registers. The error unit's chip,
+error, shift-count and broadcast registers load only with their valid bits,
+so the wires to the chip buffers and the broadcast to the lanes' error sets
+change once per chip and carrier.
 
 In shift mode ``scan_en`` opens every gate, so every register shifts at every
 edge. Assertion-only state (the flags that wait for the first core reset) is
