@@ -158,9 +158,11 @@ global_route -start_incremental
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 source $platform/setRC.tcl
 
-# the slew and load margins of the flow's own repair
+# The wires are extracted here, so a tenth of the slew limit is kept in hand,
+# not the flow's 40%, which made this stage buffer every net over 0.6 ns and
+# cost the hold of the buffered paths.
 if {$electrical > 0} {
-  repair_design -slew_margin 40 -cap_margin 20
+  repair_design -slew_margin 10 -cap_margin 20
 }
 
 # Setup is repaired by sizing and buffering alone, and the clock tree, whose
