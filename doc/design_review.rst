@@ -243,3 +243,68 @@ once more before release. The points below were found there.
      - Not changed. Timing, routing and drop meet their targets on this
        placement, and the specification states the placed arrangement.
      - The floorplan picture by unit (``make doc-picture``).
+
+Review of the clock-gating change
+---------------------------------
+
+Release 1.1 gates the read pipeline by stage and holds the coefficient write
+data between writes (specification, Clock gating). The change was reviewed as
+an architecture change, from the specification and the RTL change alone. The
+review worked the filter and update passes, disabled clusters, adaptation off
+for one carrier, held and dropped strobes, back-to-back schedules, resets in
+the middle of a pass and AXI coefficient writes during an update pass cycle by
+cycle, and compared the changed and the released RTL at every port and every
+coefficient register in simulation at 6, 13, 14 and 16 lanes, from random
+start states. It found no register that misses a load, no gated register
+that a reset fails to reach, and no change of function or cycle count. The
+scheduler's stage enables, held fields and update entry were proved equal in
+timing to the released scheduler's pipeline with all inputs free. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - In the filter pass the sums load for every read, so the shifter and
+       the D inputs of the delta registers change in about 16 cycles of a
+       chip interval while the delta gate is closed. Function is not
+       affected, but the power that the held write data saves at the
+       coefficient registers is spent again here.
+     - minor
+     - The shifter's input is held at zero outside update reads, so the
+       delta inputs change only in the update pass.
+     - Locked bench, every run; W02 (delta registers before and after).
+   * - G2
+     - The error unit's error, shift-count and broadcast registers, and its
+       chip data, load in every cycle, so the broadcast wires to all lanes and
+       the D inputs of the 1,088 error-set registers change in about 16
+       cycles of a chip interval, though the sets load twice. This is older
+       than the change.
+     - minor
+     - Each of these registers loads only with its valid bit (``chip_done``,
+       ``error_valid``, ``shift_valid``).
+     - Locked bench, every run, at both random-start seeds;
+       ``make prove-accumulator``; W02.
+   * - G3
+     - The specification said that the gates' clock-gating checks are timed
+       in both modes. Their enable pins are, but their test-enable pins are
+       not: the functional constraints time no setup from ``scan_en`` and the
+       shift constraints hold it at 1, so a fall of ``scan_en`` before a
+       capture edge is not timed at the 73 new gates, as at the 296 gates of
+       release 1.0.
+     - minor
+     - The specification now claims the checks for the enable pins only.
+       ``scan_en`` stays a static test signal, whose timing from the pin to
+       the registers and gates the integration notes give, as in release 1.0.
+     - Specification, Clock gating; integration notes, Scan.
+
+The gate enables come from scheduler registers and have a whole cycle to the
+gates, estimated at 2.6 ns over the longest distance against the 6.45 ns
+period; the timing of the routed layout is in W02 and the sign-off runs of
+release 1.1.
