@@ -11,17 +11,20 @@ RTL := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 # every stage reads all the settings, since the flow includes them all
 SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/layer_rc.tcl
 FLOORPLAN_INPUTS := $(SETTINGS) flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl \
-	flow/rows.tcl flow/pin_cells.tcl flow/power.tcl constraints/func.sdc
-PLACE_INPUTS := $(SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/report_timing.tcl
+	flow/rows.tcl flow/pin_cells.tcl flow/lanes.tcl flow/power.tcl constraints/func.sdc
+PLACE_INPUTS := $(SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/lanes_release.tcl \
+	flow/report_timing.tcl
 CTS_INPUTS := $(SETTINGS) flow/cts_channels.tcl flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
 GROUTE_INPUTS := $(SETTINGS) flow/routing_layers.tcl flow/report_timing.tcl
 ROUTE_INPUTS := $(SETTINGS)
 ECO_INPUTS := $(SETTINGS) flow/eco.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 FINAL_INPUTS := $(SETTINGS)
 
-# slack that the ECO stage keeps in hand, in ns
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# Slack that the ECO stage keeps in hand, in ns. Sign-off read hold up to 22 ps
+# below the flow's own extraction on earlier layouts, and a routed layout came out
+# 0.06 ns short of setup, which this stage then repairs.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.04
 
 .PHONY: all synth floorplan place cts groute route eco final ci-flow check-floorplan early clean-layout FORCE
 all: final

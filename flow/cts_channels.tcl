@@ -52,3 +52,8 @@ foreach {upper lower} $banks {
 }
 global_connect
 detailed_placement
+
+# The tree is built to 0.25 ns on clock paths, below the constraints' 0.3 ns,
+# because a routed trunk wire came out at 0.30 ns where the tree's estimate had
+# left it within the limit. The constraints are read again after the tree.
+set_max_transition -clock_path 0.25 [all_clocks]

@@ -198,3 +198,6 @@ foreach name [dict keys $gather] {
   $region addInst [$block findInst $name]
 }
 utl::info FLW 914 "$registers gather registers and [expr {[dict size $gather] - $registers}] cells of their logic held to a band of [format %.2f $band] um east of the delay line"
+
+# areas of the lanes and the spine
+source [file join [file dirname [info script]] lanes.tcl]

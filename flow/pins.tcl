@@ -39,9 +39,12 @@ set_io_pin_constraint -pin_names [names sbus_in*] -region left:$bottom-[expr {$b
 set stack_bottom [expr {[tcl::mathfunc::min {*}[lmap box $banks { $box yMin }]] / double($units) - $keepout}]
 set_io_pin_constraint -pin_names [names fe_*] -region left:[expr {$bottom + $bus}]-$stack_bottom
 
-# east: the searcher bus exit at the same height, the path searcher anywhere above it
+# East: the searcher bus exit at the same height, the path searcher above it. The
+# rows beside chip buffer 1 are cut, so the path searcher pins stay below its
+# keep-out, where their buffers can stand at the pins.
 set_io_pin_constraint -pin_names [names sbus_out*] -region right:$bottom-[expr {$bottom + $bus}]
-set_io_pin_constraint -pin_names [names ps_*] -region right:[expr {$bottom + $bus}]-$top
+set buffers_bottom [expr {[tcl::mathfunc::min {*}[lmap box $buffers { $box yMin }]] / double($units) - $keepout}]
+set_io_pin_constraint -pin_names [names ps_*] -region right:[expr {$bottom + $bus}]-$buffers_bottom
 
 # south: clocks and resets at the middle, AXI4-Lite west of them, scan pins anywhere along the edge
 set width [expr {[[$block getDieArea] xMax] / double($units)}]

@@ -4,6 +4,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# every port gets its own buffer at its pin, placed by the script
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW)/port_buffers.tcl
+
+# Global placement holds the lanes and the spine to their areas, and the areas are
+# released after it, so that repair and the clock tree put buffers next to their
+# loads. The buffers that timing-driven placement would add itself join no area and
+# were placed outside the lanes, 275 um from their loads on average, so it is left
+# to weight nets and the repair after it buffers them.
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/lanes_release.tcl
+
 export PLACE_DENSITY_LB_ADDON = 0.10
 
 # timing by unit after the repair

@@ -224,10 +224,11 @@ foreach clock [all_clocks] {
 read_sdc $::env(WORK)/model_$::env(CORNER)_driven.sdc
 set driven_slacks [port_slacks]
 
-# Setup and hold of every port, the model against the flat block. Only the
-# pass without drivers is held to the tolerance. With drivers, the model puts
-# each input's wire into its pin capacitance, and the flat sign-off pass has
-# reconvergence credit that no model can carry, so those passes are reported.
+# Setup and hold of every port, the model against the flat block, without and
+# with the input drivers. The model puts each input's wire into its pin
+# capacitance, which holds with a driver because every port's first cell stands
+# at its pin. The flat sign-off pass has reconvergence credit that no model can
+# carry, so that pass is reported.
 set output [open $::env(OUTPUT) w]
 puts $output "# port direction, then flat and model setup, flat and model hold of the passes ideal, driven and signoff"
 set worst {}
@@ -251,7 +252,7 @@ foreach name [dict keys $flat] {
       set key "$direction $check"
       if {$reference eq "untimed" && $slack eq "untimed"} continue
       if {$reference eq "untimed" || $slack eq "untimed"} {
-        if {$pass eq "ideal"} {
+        if {$pass ne "signoff"} {
           fail "$check at $name is timed in one of the model and the flat block only"
         }
         continue
@@ -262,8 +263,8 @@ foreach name [dict keys $flat] {
       }
       if {abs($difference) > $tolerance} {
         dict lappend over "$pass $key" $name
-        if {$pass eq "ideal"} {
-          fail [format "%s at %s: model %.4f, flat %.4f ns" $check $name $slack $reference]
+        if {$pass ne "signoff"} {
+          fail [format "%s at %s, %s: model %.4f, flat %.4f ns" $check $name $pass $slack $reference]
         }
       }
     }

@@ -21,7 +21,7 @@ foreach file {config.mk floorplan.mk place.mk} {
   }
   close $stream
 }
-foreach {name expected} {CORE_UTILIZATION 56 CORE_ASPECT_RATIO 0.625 MAX_ROUTING_LAYER Metal5} {
+foreach {name expected} {DIE_AREA {0 0 2517.695 1583.64} CORE_AREA {10.08 11.34 2507.52 1568.7} MAX_ROUTING_LAYER Metal5} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
     fail "setting $name is not $expected"
   }
@@ -47,7 +47,11 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# outline and starting utilization against the synthesized netlist
+# the outline of the settings, and the utilization of the synthesized netlist in it
+set outline [lmap value [dict get $settings DIE_AREA] { expr {round($value * $units)} }]
+if {$outline ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+  fail "die [um [$die xMax]] x [um [$die yMax]] um, not the outline of DIE_AREA"
+}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.6) > 0.016} {
   fail "core aspect [format %.3f $aspect], not 1.6 east-west"
@@ -70,9 +74,11 @@ dict for {master count} $counts {
   set synthesized [expr {$synthesized + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
 }
 set utilization [expr {100 * $synthesized / ($core_width * $core_height)}]
-puts [format "core %.2f x %.2f um, starting utilization %.1f %%" $core_width $core_height $utilization]
-if {abs($utilization - 56) > 0.5} {
-  fail "starting utilization [format %.1f $utilization] %, not 56 %"
+# The outline was sized for 56 % at first synthesis. Later RTL changes may add up
+# to one point of cell area in the same outline.
+puts [format "core %.2f x %.2f um, utilization of the netlist %.1f %%" $core_width $core_height $utilization]
+if {$utilization < 55.5 || $utilization > 57} {
+  fail "utilization [format %.1f $utilization] % of the netlist, not 56 to 57 %"
 }
 
 # macros
@@ -230,6 +236,164 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Each lane in an area of its own: the region lane_<n> of the floorplan holds at
+# least 95 % of the cell area of lane n's cells, which are the cells named after
+# the lane (registers, clock gates, tie cells) and the members of its group, where
+# the layout still has one. A lane's pieces are its connected parts on a grid of
+# 20 um, a bin counting for the lane with the most cell area in it where that fills
+# a quarter of the bin; parts of fewer than ten bins are not counted.
+set share 0.95
+set bin [expr {round(20 * $units)}]
+set lane_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} {
+    dict set lane_cells $lane $inst 1
+  }
+}
+foreach group [$block getGroups] {
+  if {[regexp {^lane_([0-9]+)$} [$group getName] -> lane]} {
+    foreach inst [$group getInsts] {
+      dict set lane_cells $lane $inst 1
+    }
+  }
+}
+if {[dict size $lane_cells] < 2} {
+  fail "[dict size $lane_cells] lanes found by name"
+}
+set bins {}
+set areas {}
+foreach lane [lsort -integer [dict keys $lane_cells]] {
+  set region [$block findRegion lane_$lane]
+  set boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+  if {[llength $boxes] == 0} {
+    fail "lane $lane has no area (region lane_$lane)"
+  } else {
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    dict set areas $lane [list $x1 $y1 $x2 $y2]
+  }
+  set total 0.0
+  set inside 0.0
+  set xs {}
+  set ys {}
+  foreach inst [dict keys [dict get $lane_cells $lane]] {
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set total [expr {$total + $area}]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    if {[dict exists $areas $lane]} {
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$cx >= $x1 && $cx < $x2 && $cy >= $y1 && $cy < $y2} {
+        set inside [expr {$inside + $area}]
+      }
+    }
+    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+    dict set bins $key $lane [expr {([dict exists $bins $key $lane] ? [dict get $bins $key $lane] : 0) + $area}]
+  }
+  dict set totals $lane [list $total $inside [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# the bins of each lane, and their connected parts
+set owned {}
+dict for {key by_lane} $bins {
+  set best ""
+  dict for {lane area} $by_lane {
+    if {$best eq "" || $area > [dict get $by_lane $best]} {
+      set best $lane
+    }
+  }
+  if {[dict get $by_lane $best] >= 0.25 * $bin * $bin} {
+    dict set owned $key $best
+  }
+}
+proc pieces {owned lane} {
+  set seen {}
+  set count 0
+  dict for {key owner} $owned {
+    if {$owner != $lane || [dict exists $seen $key]} continue
+    set size 0
+    set queue [list $key]
+    dict set seen $key 1
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue current]
+      incr size
+      lassign [split $current ,] x y
+      foreach near [list [expr {$x + 1}],$y [expr {$x - 1}],$y $x,[expr {$y + 1}] $x,[expr {$y - 1}]] {
+        if {[dict exists $owned $near] && [dict get $owned $near] == $lane && ![dict exists $seen $near]} {
+          dict set seen $near 1
+          lappend queue $near
+        }
+      }
+    }
+    if {$size >= 10} {
+      incr count
+    }
+  }
+  return $count
+}
+set spans {}
+foreach lane [lsort -integer [dict keys $totals]] {
+  lassign [dict get $totals $lane] total inside x1 y1 x2 y2
+  set fraction [expr {$inside / $total}]
+  puts [format "lane %2d: cells in (%.1f, %.1f) to (%.1f, %.1f) um, %d pieces, %.1f %% of %.0f um2 in its area" \
+    $lane [um $x1] [um $y1] [um $x2] [um $y2] [pieces $owned $lane] [expr {100 * $fraction}] [expr {$total / $units / $units}]]
+  if {[dict exists $areas $lane] && $fraction < $share} {
+    fail [format "lane %d keeps %.1f %% of its cell area in its area, less than %.0f %%" $lane [expr {100 * $fraction}] [expr {100 * $share}]]
+  }
+}
+foreach lane [dict keys $areas] {
+  lassign [dict get $areas $lane] x1 y1 x2 y2
+  foreach other [dict keys $areas] {
+    lassign [dict get $areas $other] a1 b1 a2 b2
+    if {$other > $lane && $x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      fail "the areas of lanes $lane and $other overlap"
+    }
+  }
+}
+
+# Each port net is one cell pin and a short wire: its one cell, a buffer or a tie
+# cell, has the pin within 40 um. The nets of the clock ports reach the clock pins
+# directly until the tree is built, and are passed over until then.
+set reach [expr {round(40 * $units)}]
+set furthest 0
+set checked 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      set clock 1
+    }
+  }
+  if {$clock} continue
+  set name [$bterm getName]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    fail "port $name connects to [llength $iterms] cell pins"
+    continue
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![regexp {^sg13g2_(buf|inv|tie)} [$master getName]]} {
+    fail "port $name connects to a [$master getName], not a buffer"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set box [[lindex $iterms 0] getBBox]
+  set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2) + \
+    abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2)}]
+  set furthest [expr {max($furthest, $distance)}]
+  incr checked
+  if {$distance > $reach} {
+    fail [format "port %s: its cell %s stands %.1f um from the pin" $name [[[lindex $iterms 0] getInst] getName] [um $distance]]
+  }
+}
+puts [format "%d ports each on one cell, at most %.1f um from the pin" $checked [um $furthest]]
 
 # What a net reaches through buffers and pairs of inverters, which port and repair
 # buffering put on scan data: the pins and output ports that see it uninverted.
