@@ -426,15 +426,59 @@ and tap allocator are south of the delay line. The searcher sample bus keeps
 to a corridor along the south band, clear of the gather and the spine. The
 AXI4-Lite registers sit in the south band near their pins.
 
-The floorplan script places the macros, their channels and the pins, and
-leaves the standard cells to the timing-driven placer without fences. The
-placed layout keeps the delay line, its channels, the gather, the chip
-buffers, the writer and scheduler, and the registers where this plan puts
-them, but the placer interleaves the 16 lanes over the east part of the core
-instead of two rows, with the reduction as a compact block west of the core's
-centre and the searcher bus's registers at its two ends (the README's
-floorplan picture, from the layout of R01). Timing, routing and the static
-drop meet their targets on that placement, so the rows were not enforced.
+The outline is given to the flow as the die and core of RTL freeze, not as a
+utilization, because later RTL keeps it. The floorplan script places the
+macros, their channels and the pins, holds the gather to a band 98.4 um wide
+along the delay line's east side, and gives each lane, the reduction and the
+error unit an area of its own (a region and a group). A lane's cells are found
+by query: the registers, clock gates and tie cells named ``g_lane[j].u_lane``,
+and, since synthesis flattens the logic, every logic cell that lies in the
+fan-in or fan-out of that lane's cells and of no other lane's. The 6,157 cells
+that serve several lanes (the adder tree's first levels and the decoding of
+the scheduler's and the register block's broadcasts) belong to no lane. The
+reduction and the error unit take the rest of the fan-in of their registers
+that feeds no other unit.
+
+Lane j stands in row j div 8 (row 0 north of the spine) and column j mod 8,
+counted from the gather band:
+
+================ ============================================================
+Item             Value
+================ ============================================================
+Lane cells       93,300 um2 on average before placement: registers and clock
+                 gates 50,500, logic 37,100, tie cells 5,700, which placement
+                 merges
+Lane zone        x 901.0 to 2,507.5 um, east of the gather band; y 18.9 to
+                 1,413.7 um, above two rows for the searcher bus corridor and
+                 up to the chip buffers' capture rows
+Spine            1,606.6 x 49.1 um at y 691.7 um between the rows, holding the
+                 reduction (43,700 um2) and the error unit (15,000 um2) at 80 %
+                 of its rows, the error unit in the middle (x 1,513.0 to
+                 1,895.5 um)
+Lane area        200.6 x 669.1 um (the easternmost 202.1 um wide), 177 rows in
+                 17 bands of up to ten rows with a free row between them
+Utilization      76 % of a lane's banded rows, 70 % of its area
+================ ============================================================
+
+During global placement an area admits only its own cells, so the free rows
+between a lane's bands hold the cells that serve several lanes next to it. The
+groups are released after global placement, and their regions stay in the
+layout. Repair and the clock tree then place buffers next to their loads,
+which a group would keep out, and later steps move cells by a few
+micrometres. The floorplan check holds at least 95 % of each lane's named cell
+area inside its area.
+
+The arrangement follows from the wires that reach every lane. The gather's
+256 sample bits cost the same in any arrangement of the zone, 206 mm or 803 um
+a bit, since the lanes' mean distance from the band is half the zone's width.
+The 34 bits of error and shift counts leave the middle of the spine for all 16
+lanes. In two rows of eight every lane meets the spine, and a tree to the
+lanes' centres takes 3.8 mm a bit (129 mm), against 5.8 mm (198 mm) in four
+rows of four, whose outer rows lie a lane away from the spine. The 42 sum bits
+of each lane reach the spine over 224 mm in either arrangement. Built by the
+same flow from the same netlist, two rows of eight also routed with fewer
+overflowing tracks at global route (1,400 against 2,475) and less wire (9.68 m
+against 10.17 m), run F11.
 
 ================ =========================================
 Edge             Pins
