@@ -232,17 +232,23 @@ once more before release. The points below were found there.
        with a driver at the pin its hold is up to 42 ps optimistic at the
        fast corner.
      - moderate
-     - Not changed in the layout. The integration notes require 45 ps of
-       extra hold margin at these inputs when the chip times the block from
-       its model. The flat block's hold slack there is 0.098 ns or more.
-     - V01, driven pass of the model read-back.
+     - Release 1.0 asked the chip for 45 ps of extra hold margin there.
+       Release 1.1 places every data port's buffer beside its pin (35.5 um
+       at most), so no data input exceeds 0.0081 pF in the slow model, and
+       the model read-back holds the pass with drivers to 10 ps as well
+       (2.7 ps at most). The request is withdrawn.
+     - V01; F11; the floorplan check (one cell a port, 40 um); ``make
+       views``.
    * - L8
      - The placer interleaves the 16 lanes over the east part of the core,
        where the plan has two rows with the reduction spine between them.
      - minor
-     - Not changed. Timing, routing and drop meet their targets on this
-       placement, and the specification states the placed arrangement.
-     - The floorplan picture by unit (``make doc-picture``).
+     - Release 1.1 gives each lane an area of its own in the planned two
+       rows of eight, with the spine between them, during global placement.
+       It costs about 5 mW of wire and repair power against the interleaved
+       lanes (F11).
+     - F11; the floorplan check holds 95% of each lane's named cells to its
+       area (98.7% or more); ``make doc-picture``.
 
 Review of the clock-gating change
 ---------------------------------

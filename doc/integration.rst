@@ -15,8 +15,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-stage of the layout. The views of the hand-off are those of release 1.0 (commit 9a085f7), written
-and read back by SO6, whose layout is equal, byte for byte, to that of R01.
+stage of the layout. The views of the hand-off are those of release 1.1,
+written and read back by the clean-checkout sign-off run SO9.
 
 ===================== ============== ======================= ==========================================
 File                  View           Corner or mode          Content
@@ -57,9 +57,11 @@ LEF            Size equal to the die; every port a pin on its edge and layer;
                the outline; nothing on TopMetal2; antenna figures on the pins
 Liberty        In a wrapper that holds the block as a macro, under the hand-off
                ``func.sdc``, every port's setup and hold slack within 10 ps of the
-               flat routed block with the corner's SPEF, at each corner; every
-               port present with its direction; ``clk`` and ``axi_clk`` the only
-               clock pins; the fast model faster than the slow one
+               flat routed block with the corner's SPEF, at each corner, both
+               without input drivers and with the ``sg13g2_buf_4`` drivers of
+               the constraints; every port present with its direction; ``clk``
+               and ``axi_clk`` the only clock pins; the fast model faster than
+               the slow one
 Netlist        Proven equal to the RTL by the equivalence check, as in CI
 SDC            Read back to the same worst slacks as the constraints it was
                written from
@@ -79,15 +81,19 @@ block ignores (``ps_data[31:15]``, ``s_axi_araddr[1:0]``,
 The timing models carry no clock uncertainty, and their clock-to-output arcs
 carry no derate, while the setup and hold arcs of the inputs include the
 block's 5% derates. The chip applies its own derates and uncertainty, as the
-hand-off SDC does. The models were written without input drivers, and the
-10 ps tolerance holds without them. With a driver at the pin, the models
-lump the wire from the pin to the first buffer into the pin capacitance. At
-76 inputs (``sbus_in``, ``ps_data``, ``ps_valid``, ``scan_in``, ``rst_n``),
-whose pin capacitance is 0.068 pF or more, the model's hold is then up to
-42 ps optimistic at the fast corner and its setup up to 132 ps pessimistic
-at the slow corner. The chip must keep 45 ps of extra hold margin at these
-inputs when it times the block from its model. The flat block's smallest hold
-slack at them is 0.098 ns against the hand-off budgets (V01). Paths between
+hand-off SDC does. The models were written without input drivers.
+
+A model lumps the wire from a pin to its first cell into the pin capacitance,
+which a driver at the pin then sees in full. So every data port's first cell,
+an ``sg13g2_buf_2`` (or the tie cell of an output held constant), is placed
+beside its pin, at most 35.5 um from it, and kept there through repair, and
+the port net is that one cell pin and its short wire. In the models no data
+input has more than 0.0081 pF of pin capacitance at the slow corner (0.0073
+pF at the fast one), and with the drivers attached every port's setup and
+hold stay within 10 ps of the flat block (at most 2.7 ps), so the chip needs
+no extra margin at the inputs. The clock ports keep their trees and show
+0.0181 pF (``clk``) and 0.0073 pF (``axi_clk``) at the slow corner. These
+figures are those of the layout of F11. Paths between
 ``clk`` and ``axi_clk`` lie inside the block and are not in the models (see
 Clocks).
 
@@ -98,24 +104,24 @@ The 618 signal pins are 0.2 um wide and reach 0.72 um into the die from its
 edge. Pins on the north and south edges are on Metal2, at least 0.96 um
 apart, and pins on the west and east edges are on Metal3, at least 0.84 um
 apart. Positions are pin centres from the die's lower left corner, taken from
-the DEF of R01. The pin placer orders the pins within each span, so the bits
+the DEF of the release 1.1 layout (F11). The pin placer orders the pins within each span, so the bits
 of a bus are not in index order, and the LEF gives the place of every pin.
 
 ====== ====== ============================================= ============================
 Edge   Layer  Ports                                         Position (um)
 ====== ====== ============================================= ============================
-west   Metal3 ``sbus_in[127:0]``                            y 12.18 to 226.38
-west   Metal3 ``fe_valid``, ``fe_data[63:0]``               y 227.22 to 532.98
-east   Metal3 ``sbus_out[127:0]``                           y 11.34 to 225.54
-east   Metal3 ``ps_valid``, ``ps_data[14:0]``               y 226.38 to 238.98
-east   Metal3 ``ps_ready``                                  y 659.82
-east   Metal3 ``ps_data[31:15]`` (reserved, ignored)        y 1,545.18 to 1,567.86
-north  Metal2 ``desp0_*`` (50 pins)                         x 1,652.64 to 1,699.68
+west   Metal3 ``sbus_in[127:0]``                            y 12.18 to 118.86
+west   Metal3 ``fe_valid``, ``fe_data[63:0]``               y 227.22 to 555.66
+east   Metal3 ``sbus_out[127:0]``                           y 11.34 to 118.02
+east   Metal3 ``ps_valid``, ``ps_data[14:0]``               y 226.38 to 239.82
+east   Metal3 ``ps_ready``                                  y 238.98
+east   Metal3 ``ps_data[31:15]`` (reserved, ignored)        y 1,396.50 to 1,420.86
+north  Metal2 ``desp0_*`` (50 pins)                         x 1,652.64 to 1,724.64
 north  Metal2 ``desp1_*`` (50 pins)                         x 1,749.60 to 1,796.64
 south  Metal2 ``s_axi_*`` and ``s_axi_aresetn``             x 2.40 to 1,254.24
 south  Metal2 ``rst_n``, ``clk``, ``axi_clk``               x 1,255.20, 1,256.16, 1,257.12
 south  Metal2 ``scan_en``                                   x 1,261.92
-south  Metal2 ``scan_in[21:0]``, ``scan_out[21:0]``         x 111.84 to 2,290.08, spread
+south  Metal2 ``scan_in[21:0]``, ``scan_out[21:0]``         x 12.00 to 2,124.00, spread
 ====== ====== ============================================= ============================
 
 The searcher sample bus enters and leaves at the same height, along the
@@ -163,35 +169,37 @@ hold on these paths, which the timing models do not show because they lie
 inside the block.
 
 The insertion delays from each clock pin to its sinks were measured on the
-routed database by ``scripts/report_insertion.tcl`` in run I01. The
+routed database of release 1.1 by ``scripts/report_insertion.tcl``
+(``make report-insertion``, as in run I01). The
 parasitics are extracted as for the routed design check, each corner in a
 session of its own, and the block's 5% derates are taken off, so the figures
 are the nominal delays of each corner. The clock pins are driven by
 ``sg13g2_buf_4`` as in the constraints, which gives them a slew of 0.053 ns
-(``clk``) and 0.041 ns (``axi_clk``) at the slow corner and 0.023 ns and
-0.017 ns at the fast corner.
+(``clk``) and 0.039 ns (``axi_clk``) at the slow corner and 0.022 ns and
+0.016 ns at the fast corner.
 
 =========== ===================== ======= ====== ======= ======= =======
 Clock       Sinks                 Count   Corner Min     Mean    Max
 =========== ===================== ======= ====== ======= ======= =======
-``clk``     flops                 16,529  slow   1.605   1.723   1.839
-``clk``     memory clock pins     12      slow   1.645   1.715   1.765
-``axi_clk`` flops                 220     slow   1.765   1.771   1.790
-``clk``     flops                 16,529  fast   0.675   0.729   0.781
-``clk``     memory clock pins     12      fast   0.687   0.726   0.751
-``axi_clk`` flops                 220     fast   0.723   0.734   0.739
+``clk``     flops                 16,549  slow   1.738   1.908   2.057
+``clk``     memory clock pins     12      slow   1.807   1.876   2.006
+``axi_clk`` flops                 220     slow   1.942   1.951   1.962
+``clk``     flops                 16,549  fast   0.734   0.800   0.862
+``clk``     memory clock pins     12      fast   0.760   0.780   0.840
+``axi_clk`` flops                 220     fast   0.796   0.821   0.836
 =========== ===================== ======= ====== ======= ======= =======
 
 Delays are in ns. The memory clock pins are the clock pins of the eight
 delay-line memories and both ports of the two chip buffers. The block's two
-trees end together, with mean arrivals 0.048 ns apart at the slow corner and
-0.005 ns apart at the fast corner, so the chip aligns the edges at the two
+trees end together, with mean arrivals 0.043 ns apart at the slow corner and
+0.021 ns apart at the fast corner, so the chip aligns the edges at the two
 pins and does not compensate for the trees inside. Since the port budgets
 count from the mean arrival at the block's registers, the chip's tree
 balancing takes each clock pin as a sink whose insertion delay is the mean of
 its flops. The timing models carry the same trees as their minimum and maximum
-clock tree paths, 4 to 22 ps below the figures of the table at the same
-input slew (I01).
+clock tree paths. In release 1.0 these were 4 to 22 ps below the figures of
+the table at the same input slew (I01); for release 1.1 that comparison was
+not repeated.
 
 In scan shift both clocks run at 25 MHz, in phase, within the same 0.15 ns
 at the pins.
@@ -264,17 +272,17 @@ Scan
 ----
 
 Every register is on one of 22 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``, each chain within one clock (P02).
+``scan_out[i]``, each chain within one clock (floorplan check of F11).
 
 ===================== ========= ====================================
 Chains                Clock     Registers
 ===================== ========= ====================================
-0 to 12, 14 to 21     clk       787 each, 788 in chains 10 and 21
-13                    axi_clk   220
+0, 2 to 21            clk       788 each, 789 in chain 21
+1                     axi_clk   220
 ===================== ========= ====================================
 
-The chains hold 16,749 registers and shift on the rising edge with
-``scan_en`` high. The longest chain needs 788 shift cycles. The hand-off DEF
+The chains hold 16,769 registers and shift on the rising edge with
+``scan_en`` high. The longest chain needs 789 shift cycles. The hand-off DEF
 has no scan chain section, so the order of each chain follows from the
 netlist. Every clock gate takes its test enable from ``scan_en``, so all
 gates are open in shift.
@@ -283,9 +291,9 @@ gates are open in shift.
 modes, so its change between shift and capture is not timed there. The
 layout flow times only its hold, against ``clk`` with 0 ns outside, and the
 timing models carry hold arcs alone for it. On the routed layout it reaches
-the scan enables of the registers and clock gates between 0.843 and 9.122 ns
-after the pin at the slow corner, and between 0.307 and 3.462 ns at the fast
-corner (I01). At 25 MHz a change made after the hold time that the timing
+the scan enables of the registers and clock gates between 0.962 and 9.892 ns
+after the pin at the slow corner, and between 0.364 and 3.670 ns at the fast
+corner (release 1.1, ``make report-insertion``). At 25 MHz a change made after the hold time that the timing
 models give, and within the first half of the period after a clock edge,
 therefore settles before the next edge. Because it can take longer than one
 period of the core clock, ``scan_en`` must not change between two capture
@@ -300,6 +308,6 @@ rules are judged on the chip with its fill.
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.
 
-Glitch power is not in the power figure of SO2, because the power analysis
+Glitch power is not in the power figure of SO9, because the power analysis
 counts no glitches in the activity of the workload, which runs on the final
 netlist.
