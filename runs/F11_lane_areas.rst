@@ -31,7 +31,7 @@ group. Measured on trial builds of release 1.0's netlist:
   from the lane cells they drive on average, and the placed wire estimate grew
   from 8.9 to 10.6 m.
 - The clock tree's latencies spread over 0.30 to 0.83 ns, against 0.12 ns in
-  release 1.0, and global route left 16 to 35 % of the die over capacity.
+  release 1.0, and global route left 9 to 35 % of the die over capacity.
 - In two rows of eight, lanes of 206 x 660 um crossed a row with 5,162 nets
   where the route had 4,309 tracks.
 
@@ -39,8 +39,8 @@ Free rows between bands of ten rows in each lane, for the cells that serve
 several lanes, helped little while the fences held. The fix was to hold the
 areas only during global placement, without its own buffering
 (``GPL_KEEP_OVERFLOW = 0``), and to release the groups after it. On the same
-netlist the trial then closed: global route with 784 overflowing tracks, and
-setup +0.059 ns after the ECO stage.
+netlist, in four rows of four, the trial then closed: global route with 784
+overflowing tracks, and setup +0.059 ns after the ECO stage.
 
 On the current RTL the two arrangements were built by the same flow from the
 same netlist:
@@ -51,7 +51,7 @@ Figure                         two rows of eight four rows of four
 Lane area                      200.6 x 669.1 um  411.4 x 328.9 um
 Overflow at global route       1,400 tracks      2,475 tracks
 Routed wire                    9.68 m            10.17 m
-Setup before / after ECO stage +0.080 / n.a.     -0.066 / +0.001 ns
+Setup before / after ECO stage +0.080 / +0.080    -0.066 / +0.001 ns
 ============================== ================= ==================
 
 The first of these ended in the ECO stage on a clock leaf buffer's input slew
@@ -80,10 +80,10 @@ which passed both checks.
 Figure                              Release 1.0                F11 (``build/h_floor``)
 =================================== ========================== ==========================
 Lane cells in their area            no areas                   98.9 to 100 % placed,
-                                                               99.4 to 100 % routed
-Lane extent (named cells)           353 to 2,197 um wide,      200.6 x 669.1 um, the
-                                    370 to 960 um high         lane's area
-Lane pieces (20 um grid)            1 to 5, 11 lanes in 2 or   1 to 3, all inside the
+                                                               98.8 to 100 % routed
+Lane extent (named cells)           902 to 2,154 um wide,      200.6 x 669.1 um, the
+                                    352 to 960 um high         lane's area
+Lane pieces (20 um grid)            1 to 5, 15 lanes in 2 or   1 to 3, all inside the
                                     more, spread apart         area
 Synthesized cells                   94,036                     96,953
 Routed standard cells               120,142 (2.10 mm2)         129,266 (2.18 mm2)
