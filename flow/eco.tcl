@@ -140,7 +140,28 @@ set electrical [expr {[dict get $before slew] + [dict get $before capacitance] +
 set repair_setup [expr {$setup_worst < $setup_margin}]
 set repair_hold [expr {$hold_worst < $hold_margin}]
 
-if {!$repair_setup && !$repair_hold && $electrical == 0} {
+# Each write-data bit reaches the buffers in the delay-line channels over one
+# trunk along the channel mouths. Sign-off read up to 1.148 ns at those buffers
+# where this stage's extraction kept them under 0.9 ns, so a trunk longer than
+# 600 um gets a buffer of its own beside its middle channel buffer.
+set units [$block getDbUnitsPerMicron]
+set trunks {}
+foreach inst [$block getInsts] {
+  if {![string match write_data_buffer_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {[dict exists $trunks [$net getName]]} continue
+  set wire [$net getWire]
+  set loads [lsort -integer -index 1 [lmap term [$net getITerms] {
+    if {![string match write_data_buffer_* [[$term getInst] getName]]} continue
+    list [$term getInst] [lindex [[$term getInst] getLocation] 1]
+  }]]
+  if {$wire ne "NULL" && [llength $loads] >= 2 && [$wire getLength] > 600 * $units} {
+    dict set trunks [$net getName] [lindex $loads [expr {[llength $loads] / 2}] 0]
+  }
+}
+puts "eco: [dict size $trunks] write-data trunks over 600 um"
+
+if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $trunks] == 0} {
   puts [format "eco: nothing to repair (setup %.3f ns against a margin of %.3f, hold %.3f ns against %.3f, no slew, capacitance or fanout violation), routed database passed on unchanged" \
     $setup_worst $setup_margin $hold_worst $hold_margin]
   # cp, since file copy keeps the old time stamp and make would run the stage again
@@ -161,6 +182,15 @@ source $platform/setRC.tcl
 # The wires are extracted here, so a tenth of the slew limit is kept in hand,
 # not the flow's 40%, which made this stage buffer every net over 0.6 ns and
 # cost the hold of the buffered paths.
+set trunk 0
+dict for {name middle} $trunks {
+  lassign [$middle getLocation] x y
+  insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($units) + 10}] [expr {$y / double($units)}]] \
+    -buffer_name write_data_trunk_$trunk -net_name write_data_trunk_$trunk
+  incr trunk
+}
+
 if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 20
 }

@@ -197,3 +197,66 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - W02 stage clock gates (scratch copy)
+     - 6ba29dc, without the write-data groups
+     - ECO stage, power 140.04 mW
+     - +0.155 (flow)
+     - 0
+     - +0.079 (flow)
+     - n/a
+     - 0
+     - 2,101,580
+   * - W02 write data in four groups (scratch copy)
+     - 6ba29dc
+     - ECO stage, power 135.01 mW
+     - +0.087 (flow)
+     - 0
+     - +0.040 (flow)
+     - n/a
+     - 0
+     - 2,146,640
+   * - T11 transition limits, release 1.0 netlist
+     - ae859f4 (constraints)
+     - final, power 164.14 mW
+     - +0.359 (flow)
+     - 0
+     - +0.019 (flow)
+     - n/a
+     - 0
+     - 2,100,857
+   * - W02 transition limits (scratch copy)
+     - ae859f4
+     - ECO stage, power 132.25 mW
+     - +0.273 (flow)
+     - 0
+     - +0.043 (flow)
+     - n/a
+     - 0
+     - 2,140,030
+   * - W02 held shifter input and error broadcast (scratch copy)
+     - e6f1d9d
+     - ECO stage, power 128.30 mW
+     - +0.272 (flow)
+     - 0
+     - +0.017 (flow)
+     - n/a
+     - 0
+     - 2,130,600
+   * - F11 lane areas and port buffers, ``build/h_floor``
+     - 85420a5 and working tree
+     - slack and electrical checks
+     - +0.200
+     - 0
+     - +0.014
+     - 1,306 tracks at global route
+     - 0
+     - 2.18 mm2
+   * - F11 release layout, ``build/``
+     - 9f6edfb
+     - ECO stage, power 133.57 mW
+     - +0.253 (flow)
+     - 0
+     - +0.085 (flow)
+     - n/a
+     - 0
+     - see SO8
