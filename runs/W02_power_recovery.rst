@@ -18,7 +18,11 @@ transition limits in the constraints          ae859f4    132.25    2.76
 held shifter input and error broadcast        e6f1d9d    128.30    3.95
 ============================================ ========== ========= ==========
 
-The first two rows are one commit. The first was measured without the write
+These four layouts were sized by the flow from the netlist's cell area, as
+in release 1.0, so their die grew with the netlist to at most 2,530.8 x
+1,591.8 um, above the outline of RTL freeze. The flow now gives the frozen
+outline itself (F11), and the release layout's power is 133.57 mW (F11),
+with the lanes in areas of their own. The first two rows are one commit. The first was measured without the write
 data groups, with the register file of release 1.0.
 
 Causes and fixes
