@@ -195,6 +195,46 @@ if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 20
 }
 
+# Sign-off's extraction read up to 1.038 ns on long wires that this stage's
+# read under 0.9 ns, and buffers that repair adds here are routed round the
+# macros worse than it estimates. So the driver of every pin above 0.8 ns is
+# made stronger in place, which needs no new wire. The constraints' data
+# limit is 1.0 ns.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition 0.8 [current_design]
+}
+report_check_types -max_slew -violators -scenes $scenes > $reports/near_slew.rpt
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition 1.0 [current_design]
+}
+set stronger 0
+set drivers {}
+foreach line [split [read [open $reports/near_slew.rpt]] \n] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $drivers] {
+  set master [get_property [get_cells $name] ref_name]
+  if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+    foreach larger {2 4 8 16} {
+      set inst [$block findInst $name]
+      if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL" && ![$inst isDoNotTouch] &&
+          [$inst getPlacementStatus] eq "PLACED"} {
+        replace_cell $name ${family}_$larger
+        incr stronger
+        break
+      }
+    }
+  }
+}
+puts "eco: $stronger drivers of pins above 0.8 ns made stronger"
+
 # Setup is repaired by sizing and buffering alone, and the clock tree, whose
 # latencies the port budgets follow, is left as it is.
 if {$repair_setup} {
