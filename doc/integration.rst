@@ -244,8 +244,8 @@ grid connects to the straps from TopMetal2 through TopVia2, anywhere along
 their length. A 2.2 um strap holds one column of TopVia2 cuts with the kit's
 enclosure. The block draws nothing on TopVia2 or TopMetal2.
 
-The block's static drop is 0.26% of the supply (3.1 mV) on the sustained
-workload, at 167.8 mW (SO2), or about 140 mA per rail at 1.2 V. That analysis
+The block's static drop is 0.14% of the supply (1.6 mV) on the sustained
+workload, at 133.6 mW (SO8), or about 111 mA per rail at 1.2 V. That analysis
 holds every strap at the supply along its whole length, so the chip's drop
 down to the straps adds to it, and the chip's grid must feed every strap.
 

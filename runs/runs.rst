@@ -260,3 +260,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - see SO8
+   * - SO8 release 1.1, sign-off without DRC and LVS, figures recorded
+     - 81c978c, layout of 50317b9
+     - sign-off, 27 passed
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,176,246
