@@ -269,3 +269,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,176,246
+   * - SO10 release 1.1, whole sign-off, release bars
+     - 81c978c, layout of 50317b9
+     - sign-off, PASS
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,176,246
