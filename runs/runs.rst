@@ -278,3 +278,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,176,246
+   * - SO9 release 1.1, make signoff, clean checkout
+     - 81c978c
+     - sign-off with release bars, PASS (the target's own sign-off step killed for memory)
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,176,246
