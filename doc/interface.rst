@@ -260,12 +260,13 @@ Registers
 ========================= ========= ====== ===================================
 Address                   Name      Access Reset value
 ========================= ========= ====== ===================================
-0x0000                    ID        RO     0xCE01_00\ *LANES*
+0x0000                    ID        RO     0xCE01_01\ *LANES*
 0x0004                    CTRL      RW     0
 0x0008                    STATUS    mixed  0
 0x000C                    CHIPS     RO     0
 0x0010                    DROPS     RO     0
 0x0014                    LEAD      RO     0
+0x0018                    SAT       RO     0
 0x0020                    CAR0_CFG  RW     0
 0x0024                    CAR0_CODE RW     0x0_0001
 0x0030                    CAR1_CFG  RW     0
@@ -275,14 +276,18 @@ Address                   Name      Access Reset value
 ========================= ========= ====== ===================================
 
 ID, CTRL, CAR*_CFG and CAR*_CODE are ``axi_clk`` registers, reset by
-``s_axi_aresetn``. STATUS, CHIPS, DROPS, LEAD, CLUSTER and COEF are held in
-the core and reset by ``rst_n``. Reads of STATUS, CHIPS, DROPS and LEAD take
-the core's current value. CLUSTER and COEF accesses and writes to STATUS wait
+``s_axi_aresetn``. STATUS, CHIPS, DROPS, LEAD, SAT, CLUSTER and COEF are held
+in the core and reset by ``rst_n``. Reads of STATUS, CHIPS, DROPS, LEAD and
+SAT take the core's current value, as it stands just before the ``axi_clk``
+edge at which ``s_axi_rvalid`` rises. CLUSTER and COEF accesses and writes to STATUS wait
 for the core.
 
 ================ ========== ================================================
 Register         Bits       Field
 ================ ========== ================================================
+ID               [7:0]      LANES
+ID               [15:8]     Revision: 0 in releases 1.0 and 1.1, 1 in release 1.2
+ID               [31:16]    0xCE01
 CTRL             [0]        ADAPT0, carrier 0 coefficient updates enabled
 CTRL             [1]        ADAPT1, carrier 1 coefficient updates enabled
 STATUS           [0]        OVERRUN, sticky, write 1 to clear
@@ -292,6 +297,8 @@ STATUS           [8]        READY, read-only: core out of reset and clear done
 CHIPS            [31:0]     Processed chips since the core reset, wrapping
 DROPS            [15:0]     Dropped chips since the core reset, wrapping
 LEAD             [4s+3:4s]  lead(P) of stream s captured at the last strobe
+SAT              [15:0]     SAT0, carrier 0 chips clipped since the core reset, wrapping
+SAT              [31:16]    SAT1, carrier 1 chips clipped since the core reset, wrapping
 CAR<c>_CFG       [3:0]      STEP, the step exponent of carrier c
 CAR<c>_CFG       [25:16]    AMP, the CPICH reference amplitude of carrier c
 CAR<c>_CODE      [17:0]     XINIT, the x register of the scrambling code
@@ -305,6 +312,28 @@ COEF             [31:16]    Q of coefficient (k, j), two's complement
 Unlisted bits read as 0 and are ignored on writes. COEF addresses with j of
 LANES or more are unused. Coefficient (k, j) is tap j of cluster k, held in
 lane j.
+
+Saturation counts
+~~~~~~~~~~~~~~~~~
+
+SAT<c> counts, modulo 2^16, the equalized chips of carrier c whose I or Q was
+clipped by sat12 in y_c (specification, section "Arithmetic"), that is, whose
+rounded value ``(acc_c + 32) >> 6`` lay outside -2,048 to 2,047. A chip is
+counted once when both I and Q were clipped. The count of a chip is made at
+the edge at which the chip is written to chip buffer c and
+``desp<c>_wr_ptr`` moves (edge S + 17 for carrier 0 and S + 25 for carrier 1
+of the schedule that starts at edge S, see "Despreader read ports").
+
+A dropped chip (see "Chip schedule and overrun") is neither equalized nor
+written, so it is never counted, whatever its samples.
+
+``rst_n`` alone clears both counts: the core's registers take the value 0 from
+edge E0 + 2 (see "Resets") and hold it while the reset lasts, and a chip whose
+write would have fallen on one of those edges is not counted. Counting starts
+again with the first chip written after the reset, which is a chip of a
+schedule that starts after the delay line has been cleared.
+``s_axi_aresetn`` alone leaves both counts as they are, and counting goes on.
+With both resets the counts are cleared as by ``rst_n`` alone.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -328,6 +357,28 @@ Despreader read against a chip     The new chip (see "Despreader read ports").
 write to the same entry
 STATUS write 1 to clear against    The event wins: the bit stays set.
 the event that sets the bit
+AXI read of SAT against a count    The value before the count. The read takes
+made at the edge at which          the count as it stood just before that
+``s_axi_rvalid`` rises             edge, and the next read includes the count.
+                                   No count is lost or taken twice.
+AXI write to SAT                   Answered OKAY, with no effect, as for every
+                                   read-only register.
 Path message against a running     The running schedule is not changed.
 schedule
 ================================== ==============================================
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 differs from release 1.1 at the registers alone. Ports, timing,
+chips and coefficients are unchanged.
+
+============= ===================================================================
+Register      Change
+============= ===================================================================
+SAT (0x0018)  New, read-only. In release 1.1 the address was unused, so reads
+              and writes were answered SLVERR and reads gave 0.
+ID            Bits [15:8] hold the revision, 1 from this release, so ID reads
+              0xCE01_01\ *LANES* (0xCE01_0110 at 16 lanes). Releases 1.0 and
+              1.1 read 0xCE01_00\ *LANES*.
+============= ===================================================================

@@ -228,7 +228,9 @@ write happen in one cycle, so an AXI write can come before or after an update
 but never between its read and its write.
 
 The chip y_c is written to chip buffer c at edge 9 after the carrier's last
-filter read, and the write pointer moves at that edge.
+filter read, and the write pointer moves at that edge. The error unit also
+notes at edge 8 whether sat12 clipped the chip's I or Q, and the carrier's
+saturation count takes that note at edge 9, with the write.
 
 The stages from the capture registers to the lane's delta load only in the
 cycles that carry a read's data, and hold otherwise (clock gating). The
@@ -258,6 +260,15 @@ acknowledge toggle, with read data, which the AXI side detects. Since the two
 clocks keep a fixed phase, every crossing is a timed single-cycle path and no
 synchronizer is used. Single-cycle core events (overrun, clamp, overflow) are
 kept as sticky levels.
+
+The saturation counts (SAT, from release 1.2) are two 16-bit counters beside
+the error unit at the array centre, reset by the error unit's core reset.
+They are read like CHIPS: the AXI side's read multiplexer takes the counter
+outputs directly, as a timed path of one core cycle from ``clk`` to the
+``axi_clk`` edge that loads the read data register. A count made at that edge
+is therefore not in the value read and is seen by the next read, so a read
+neither loses nor doubles a count. The counters run on the core clock without
+a clock gate and are scan registers on the existing chains.
 
 Each reset is captured at its port, and the other domain takes a registered
 copy of it. The request toggles, their detectors and the pending request state
@@ -501,3 +512,24 @@ The RTL is frozen at commit 9ce2e65, whose RTL every later commit keeps
 unchanged. The first whole sign-off runs were made on it. A later change of
 the RTL needs a reason from a report, a review or a failing test, and the die
 outline above stays as it is.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the saturation counts (SAT at 0x0018) and the revision in ID
+[15:8] (interface document, "Changes from release 1.1"). Nothing else changes.
+The layout of release 1.1 is frozen, so the change is made as an ECO on its
+routed database, and its RTL, constraints, testbench and vectors are kept as
+they are. The RTL, model, testbench and vector changes stand as patches,
+which the build applies to a copy.
+
+The change adds 34 registers (two 16-bit counters and two event registers)
+with their incrementers beside the error unit, one word of the AXI read
+multiplexer, and changes the constant of ID. The ECO takes the logic cones of
+the new and changed registers from a synthesis of the patched RTL with the
+settings of release 1.1, places the new cells in free space beside their
+drivers and loads without moving a cell of release 1.1, puts the new registers
+on the shortest scan chains (each chain stays within 800 registers), hangs
+their clock pins on existing leaves of the core clock tree that have room
+under the fanout limit, and routes the changed nets alone. The die outline,
+pins, power grid and every other cell stay where they are.
