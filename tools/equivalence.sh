@@ -1,10 +1,13 @@
 #!/bin/bash
-# usage: tools/equivalence.sh NETLIST FOLDER
+# usage: tools/equivalence.sh NETLIST FOLDER [FILE_LIST]
+# FILE_LIST, the RTL's, is RTL_FILE_LIST or else rtl/files.f; its paths count from the
+# project's root.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd -P)
 netlist=$(realpath "$1")
 folder=$(realpath -m "$2")
+file_list=$(realpath "${3:-${RTL_FILE_LIST:-$root/rtl/files.f}}")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -18,7 +21,7 @@ mkdir -p "$folder/inputs"
 cd "$folder"
 
 # reference from the RTL, without the scan outputs, which it ties low
-sources=$(sed -e 's/#.*//' "$root/rtl/files.f" | awk 'NF { print "'"$root"'/" $1 }')
+sources=$(sed -e 's/#.*//' "$file_list" | awk 'NF { print "'"$root"'/" $1 }')
 gatesyn ref --top ceq_top $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
   -o inputs/reference.v $sources
 
