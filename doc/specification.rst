@@ -263,6 +263,10 @@ kept as sticky levels.
 
 The saturation counts (SAT, from release 1.2) are two 16-bit counters beside
 the error unit at the array centre, reset by the error unit's core reset.
+Each counter is kept as two bytes, and the carry into its upper byte is a
+register loaded one edge ahead from the lower byte's next value, so an
+increment passes through eight bits of logic, not sixteen. Both bytes change
+at the same edge, so a read never sees one byte updated without the other.
 They are read like CHIPS: the AXI side's read multiplexer takes the counter
 outputs directly, as a timed path of one core cycle from ``clk`` to the
 ``axi_clk`` edge that loads the read data register. A count made at that edge
@@ -523,13 +527,28 @@ routed database, and its RTL, constraints, testbench and vectors are kept as
 they are. The RTL, model, testbench and vector changes stand as patches,
 which the build applies to a copy.
 
-The change adds 34 registers (two 16-bit counters and two event registers)
-with their incrementers beside the error unit, one word of the AXI read
-multiplexer, and changes the constant of ID. The ECO takes the logic cones of
-the new and changed registers from a synthesis of the patched RTL with the
-settings of release 1.1, places the new cells in free space beside their
-drivers and loads without moving a cell of release 1.1, puts the new registers
-on the shortest scan chains (each chain stays within 800 registers), hangs
-their clock pins on existing leaves of the core clock tree that have room
-under the fanout limit, and routes the changed nets alone. The die outline,
-pins, power grid and every other cell stay where they are.
+The change adds 36 registers (two 16-bit counters, their two carry
+registers and two event registers) with their incrementers, one word of the AXI read
+multiplexer, and changes the constant of ID. The ECO takes the logic cones of the new and changed registers from a
+synthesis of the patched RTL with the settings of release 1.1. The changed
+registers are the new ones, those whose logic reads them (the AXI read data)
+and those that the equivalence check finds different (the read and write
+responses, since 0x0018 is now used). Logic that already exists unchanged in
+the database is reused, and the logic that the change leaves dead is
+removed. No cell of release 1.1 moves or changes size.
+
+The new registers are scan registers. Each goes into the chain whose
+register nearest to it is nearest, behind that register, and every chain
+stays within 800 registers (the chains of release 1.1 hold 788 or 789, so
+a chain takes at most 12 new registers, or 11). Their clock pins go to existing leaves of the core
+clock tree that no clock gate lies above, that clock no memory, that have
+room under the fanout limit of 8 and whose slew is below 0.2 ns. Few leaves
+have room, so registers that feed each other (a counter, its carry and its
+event register) take one cluster of leaves within 250 um and 50 ps of one
+insertion delay, which keeps their skew small, and are placed beside those
+leaves. The tree has a family of leaves near 1.4 ns and one near 2.0 ns at
+the slow corner, and the counters sit on the earlier family, about 300 um
+from the error unit. The paths into and out of them have the slack for that.
+
+The changed nets alone are routed again. The die outline, pins, power grid
+and every other cell stay where they are.

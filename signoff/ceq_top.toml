@@ -25,6 +25,12 @@ what = "unread_input"
 names = ["ps_data[15]", "ps_data[16]", "ps_data[17]", "ps_data[18]", "ps_data[19]", "ps_data[20]", "ps_data[21]", "ps_data[22]", "ps_data[23]", "ps_data[24]", "ps_data[25]", "ps_data[26]", "ps_data[27]", "ps_data[28]", "ps_data[29]", "ps_data[30]", "ps_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the path message's reserved bits and the byte-address bits of AXI4-Lite are ignored by the interface"
 
+# The kit's extra DRC rules take about 55 minutes at this size, and a release
+# run leaves them out, so make signoff leaves them out too. They run in a
+# sign-off run of their own on each layout (runs D01 and D02).
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
