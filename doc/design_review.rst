@@ -314,3 +314,113 @@ The gate enables come from scheduler registers and have a whole cycle to the
 gates, estimated at 2.6 ns over the longest distance against the 6.45 ns
 period; the timing of the routed layout is in W02 and the sign-off runs of
 release 1.1.
+
+Review of the release 1.2 change
+--------------------------------
+
+The specification of release 1.2 and its RTL patch were reviewed with nothing
+else, once for the first patch and again after the counters were split into
+bytes with a registered carry. The reviews worked the cases through by hand
+and in small simulations of the patch's counter lines against a plain 16-bit
+counter (0 mismatches, wraps at 0x00FF and 0xFFFF, back-to-back events,
+random resets, every clip boundary from -3,000 to 3,000). No fault was shown
+in the patch. The risks below depend on code or ECO steps that the patch does
+not show, and each has its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The patch adds 0x0018 to the read multiplexer only. If the write
+       response kept its own list of words, a write to SAT would still get
+       SLVERR, where OKAY with no effect is required.
+     - risk
+     - None needed: the responses follow the same decode. The netlist
+       difference finds the read and write responses changed.
+     - ``test=registers`` and ``test=saturation`` (writes to SAT answered
+       OKAY, counts unchanged); the ECO's difference lists both responses.
+   * - E2
+     - The count lands at the chip's write edge (S + 17, S + 25) only if the
+       event register loads with the chip write. A count one edge late would
+       give a read at that edge the old value.
+     - risk
+     - The event register loads with ``chip_write``; the patch comment now
+       says so.
+     - ``test=saturation`` (reads at a count edge and one edge after, on both
+       carriers), and a copy with the count one edge late fails it.
+   * - E3
+     - A new register on a leaf behind a stage clock gate would miss every
+       count whose edge the gate does not pass.
+     - risk
+     - The ECO takes only leaves that no clock gate lies above, and no leaf
+       that clocks a memory.
+     - ECO stage (``tree_root``); gate-level bench runs of the final netlist
+       in sign-off.
+   * - E4
+     - New loads on nets of the error loop (totals, ``chip_done``, the reset)
+       and new sinks on clock leaves slow paths that no start cell can be
+       resized to recover.
+     - risk
+     - Repair acts on new cells and touched nets only; the routed change is
+       timed on an extraction that equals sign-off's.
+     - ECO timing step (setup +0.266 ns, through the change +0.287 ns, hold
+       +0.043 ns); sign-off slack and electrical checks.
+   * - E5
+     - Free space beside the error unit is short and fragmented, so new
+       cells spread.
+     - risk
+     - Registers go beside clusters of clock leaves with room, about 300 um
+       from the error unit; the legalizer takes the nearest free sites.
+     - ECO record (largest move from target 221 um, picture); timing as E4.
+   * - E6
+     - If the constraints timed counter to read-data paths as two cycles, a
+       read could tear across the bytes.
+     - risk
+     - None needed: the paths are single-cycle ``clk`` to ``axi_clk`` paths,
+       with no exception.
+     - ``make check-exceptions``; ECO timing step.
+   * - E7
+     - Chains far from the counters would need long scan wires and could miss
+       shift-mode hold.
+     - risk
+     - Each register joins the chain whose register nearest to it is
+       nearest.
+     - Shift-mode hold in the ECO timing step and sign-off; scan shift
+       simulation through every chain of the final netlist.
+   * - E8 to E10
+     - Byte carry at the wraps, on events in consecutive cycles, and with a
+       reset in the cycle that sets the carry.
+     - none found
+     - None needed: the carry always equals "lower byte is 0xFF".
+     - ``test=saturation`` (both counts pass 256); the reviews' own
+       simulations.
+   * - E11
+     - The specification said a chain of 789 registers could take 12 new
+       ones, which makes 801.
+     - fault (text)
+     - Corrected: a chain takes at most 12, or 11.
+     - ECO stage (800 per chain); ``make eco1-checks`` (scan shift).
+   * - E12, E13
+     - The responses to 0x0018, the width of the clip compare and the
+       alignment of ``chip_done`` are outside the patch.
+     - risk
+     - As E1 and E2.
+     - ``test=saturation`` boundary chips (rounded 2,047, 2,048, -2,048 and
+       -2,049 in I, Q and both); ``test=registers``.
+   * - E14
+     - Counter to read-data register in one core cycle at the slow corner,
+       and hold at the fast corner with the counters on the earlier leaf
+       family.
+     - none found
+     - None needed.
+     - ECO timing step; sign-off slack.
+
+The counters of the first patch missed setup by up to 0.49 ns after routing,
+because the legalized cells of a 16-bit ripple increment lay scattered in the
+gaps between start cells. The registered carry halves the increment's depth.

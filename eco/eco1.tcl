@@ -452,7 +452,8 @@ dict for {names indices} $clusters {
 close $clock_report
 
 # scan chains as stitched: each chain from its input port through the scan
-# data pins, buffers on the way included
+# data pins, with the buffers, delay cells and inverter pairs that repair put
+# on the way
 proc next_flop {net} {
   set visited {}
   set queue [list $net]
@@ -467,7 +468,7 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return $iterm
       }
-      if {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]
@@ -498,6 +499,19 @@ foreach bterm [$block getBTerms] {
     set iterm [next_flop [[$inst findITerm Q] getNet]]
   }
   dict set chains [$bterm getName] $flops
+}
+
+# every register of the start layout on exactly one traced chain
+set traced 0
+foreach {port flops} $chains {
+  incr traced [llength $flops]
+}
+set scan_registers [llength [lmap inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $new_registers [$inst getName]]} continue
+  set inst
+}]]
+if {$traced != $scan_registers} {
+  error "the traced chains hold $traced registers, the layout $scan_registers"
 }
 
 # Each new register goes into the chain with room whose register nearest to
