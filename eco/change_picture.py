@@ -51,8 +51,8 @@ def components(path):
 
 die, start = components(start_def)
 _, final = components(final_def)
-added = [line.strip() for line in open(added_file) if line.strip()]
-removed = [line.strip() for line in open(removed_file) if line.strip()]
+added = [line.strip().replace("\\", "") for line in open(added_file) if line.strip()]
+removed = [line.strip().replace("\\", "") for line in open(removed_file) if line.strip()]
 missing = [name for name in added if name not in final] + [name for name in removed if name not in start]
 if missing:
     sys.exit("%d cells not found, such as %s" % (len(missing), missing[0]))

@@ -64,31 +64,43 @@ $(ECO1)/edit/eco1.odb: $(ECO1)/difference/patch.tcl $(ECO1)/start/start.spef eco
 $(ECO1)/edit/eco1.spef: $(ECO1)/edit/eco1.odb eco/extract.tcl
 	$(call EXTRACT,$(ECO1)/edit/eco1.def,$@)
 
-# the last misses repaired on the routed change's own extraction
-$(ECO1)/repair/eco1.odb: $(ECO1)/edit/eco1.spef eco/eco1_repair.tcl $(ECO1_COMMON)
-	rm -rf $(@D)
-	mkdir -p $(@D)/reports
-	ODB=$(ECO1)/edit/eco1.odb SPEF=$< ADDED_CELLS=$(ECO1)/edit/reports/edit_added_cells.txt REPORTS_DIR=$(@D)/reports \
-		ROUTER_DRC=$(ECO1)/edit/reports/eco_drc.rpt \
-		OUTPUT=$@ ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
-		$(ROUTER) -threads 8 -exit eco/eco1_repair.tcl 2>&1 | tee $(@D)/repair.log
-	cat $(ECO1)/edit/reports/edit_added_cells.txt $$(ls $(@D)/reports/repair_added_cells.txt 2>/dev/null) \
-		| sort -u > $(@D)/added_cells.txt
+# The last misses are repaired on the routed change's own extraction, in two
+# rounds, since the cells and wires that a round adds are estimated until the
+# next extraction. A round with nothing to repair passes its input on.
+define repair_round
+$(ECO1)/repair$(1)/eco1.odb: $(2)/eco1.spef eco/eco1_repair.tcl $(ECO1_COMMON)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/reports
+	ODB=$(2)/eco1.odb SPEF=$$< ADDED_CELLS=$(2)/added_cells.txt REPORTS_DIR=$$(@D)/reports \
+		ROUTER_DRC=$(2)/reports/eco_drc.rpt \
+		OUTPUT=$$@ ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+		$(ROUTER) -threads 8 -exit eco/eco1_repair.tcl 2>&1 | tee $$(@D)/repair.log
+	cat $(2)/added_cells.txt $$$$(ls $$(@D)/reports/repair_added_cells.txt 2>/dev/null) | sort -u > $$(@D)/added_cells.txt
 
-$(ECO1)/repair/eco1.spef: $(ECO1)/repair/eco1.odb eco/extract.tcl
-	$(call EXTRACT,$(ECO1)/repair/eco1.def,$@)
+$(ECO1)/repair$(1)/eco1.spef: $(ECO1)/repair$(1)/eco1.odb eco/extract.tcl
+	$$(call EXTRACT,$(ECO1)/repair$(1)/eco1.def,$$@)
+endef
+
+$(ECO1)/edit/added_cells.txt: $(ECO1)/edit/eco1.odb
+	cp $(ECO1)/edit/reports/edit_added_cells.txt $@
+
+$(ECO1)/edit/eco1.spef: $(ECO1)/edit/added_cells.txt
+
+$(eval $(call repair_round,1,$(ECO1)/edit))
+$(eval $(call repair_round,2,$(ECO1)/repair1))
+ECO1_ROUTED := $(ECO1)/repair2
 
 # the routed change timed on that extraction: every scene, and the paths
 # through the new cells
-$(ECO1)/timing.txt: $(ECO1)/repair/eco1.spef eco/eco1_timing.tcl $(ECO1_COMMON)
+$(ECO1)/timing.txt: $(ECO1_ROUTED)/eco1.spef eco/eco1_timing.tcl $(ECO1_COMMON)
 	mkdir -p $(ECO1)/timing
-	ODB=$(ECO1)/repair/eco1.odb SPEF=$< ADDED_CELLS=$(ECO1)/repair/added_cells.txt REPORTS_DIR=$(ECO1)/timing \
+	ODB=$(ECO1_ROUTED)/eco1.odb SPEF=$< ADDED_CELLS=$(ECO1_ROUTED)/added_cells.txt REPORTS_DIR=$(ECO1)/timing \
 		$(ROUTER) -threads 8 -exit eco/eco1_timing.tcl 2>&1 | tee $(ECO1)/timing/timing.log
 	grep '^timing' $(ECO1)/timing/timing.log > $@
 
 # The frozen table of the sign-off configuration names the cells that the
 # ECO removed. It is generated here and must equal the committed one.
-$(ECO1)/frozen.toml: $(ECO1)/repair/eco1.odb eco/frozen_table.py
+$(ECO1)/frozen.toml: $(ECO1)/timing.txt eco/frozen_table.py
 	python3 eco/frozen_table.py $(ECO1)/difference/summary.txt $(ECO1)/edit/reports/removed_cells.txt > $@
 	cmp $@ signoff/ceq_top_eco1.frozen.toml || \
 		{ echo "eco1: signoff/ceq_top_eco1.frozen.toml differs from $@"; exit 1; }
@@ -97,7 +109,7 @@ $(ECO1)/frozen.toml: $(ECO1)/repair/eco1.odb eco/frozen_table.py
 $(ECO1)/final/6_final.gds: $(ECO1)/timing.txt $(ECO1)/frozen.toml $(FINAL_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(ECO1)/repair/eco1.odb $(@D)/5_route.odb
+	cp $(ECO1_ROUTED)/eco1.odb $(@D)/5_route.odb
 	cp $(BUILD)/eco/5_eco.sdc $(@D)/5_route.sdc
 	$(call layout_flow,eco1/final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
@@ -121,10 +133,10 @@ ECO1_CHECKS := $(ECO1)/checks
 eco1-ci: $(ECO1)/final/6_final.gds
 	mkdir -p $(ECO1_CHECKS)
 	for mode in func shift; do \
-		MODE=$$mode ODB=$(ECO1)/repair/eco1.odb REPORTS_DIR=$(ECO1_CHECKS) $(ROUTER) -threads 8 -exit flow/check_route.tcl || exit 1; \
+		MODE=$$mode ODB=$(ECO1_ROUTED)/eco1.odb REPORTS_DIR=$(ECO1_CHECKS) $(ROUTER) -threads 8 -exit flow/check_route.tcl || exit 1; \
 	done 2>&1 | tee $(ECO1_CHECKS)/check_modes.log
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(ECO1_CHECKS)/check_modes.log
-	ODB=$(ECO1)/repair/eco1.odb SDC=$(BUILD)/eco/5_eco.sdc ROUTER_DRC=$(ECO1)/repair/reports/eco_drc.rpt \
+	ODB=$(ECO1_ROUTED)/eco1.odb SDC=$(BUILD)/eco/5_eco.sdc ROUTER_DRC=$(ECO1_ROUTED)/reports/eco_drc.rpt \
 		NETLIST=$(ECO1_CHECKS)/routed.v REPORTS_DIR=$(ECO1_CHECKS) \
 		$(ROUTER) -threads 8 -exit flow/check_route.tcl 2>&1 | tee $(ECO1_CHECKS)/check_route.log
 	$(EQUIVALENCE) $(ECO1_CHECKS)/routed.v $(ECO1)/equivalence $(ECO1_SRC)/rtl/files.copy.f

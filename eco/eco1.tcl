@@ -7,6 +7,12 @@ set original [cell_states]
 remove_fillers
 global_route -start_incremental
 
+# The database keeps the brackets of a flattened name escaped, as the
+# netlist writes it, and new names follow, or the DEF reads them as bus bits.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # new registers as their scan twins, and the copied logic
 set twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -17,13 +23,13 @@ foreach entry $eco_registers {
   if {![dict exists $twins $master]} {
     error "register $name of $master has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
-  dict set new_registers $name $clock
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] [escaped $name]]
+  dict set new_registers [$inst getName] $clock
   lappend new_cells $inst
 }
 foreach entry $eco_cells {
   lassign $entry name master
-  lappend new_cells [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend new_cells [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
 }
 
 # A port's logic is taken behind its buffer at the pin, so that the port
@@ -47,7 +53,7 @@ proc find_net {kind args} {
     net {
       set net [$block findNet [lindex $args 0]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [lindex $args 0]]
+        set net [odb::dbNet_create $block [escaped [lindex $args 0]]]
       }
     }
     pin {
@@ -77,8 +83,8 @@ foreach pass {net other} {
     if {($pass eq "net") != ($kind eq "net")} continue
     set iterm [[$block findInst $instance] findITerm $pin]
     if {$kind eq "tie"} {
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${instance}_tie]
-      set net [odb::dbNet_create $block ${instance}_tie]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] [escaped ${instance}_tie]]
+      set net [odb::dbNet_create $block [escaped ${instance}_high]]
       [$tie findITerm L_HI] connect $net
       $iterm connect $net
       lappend new_cells $tie

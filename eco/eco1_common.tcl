@@ -103,11 +103,18 @@ foreach mode {func shift} {
 }
 
 # The layout on an extraction from its DEF with the kit's rules, which equals
-# sign-off's own, net by net. Sign-off reads the one extraction at both corners.
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    read_spef -corner ${mode}_$corner $::env(SPEF)
+# sign-off's own, net by net. The rules are nominal, and sign-off takes their
+# capacitance 12% up at the slow corner and 12% down at the fast one.
+foreach corner {slow fast} scale {1.12 0.88} {
+  set spef $reports/parasitics_$corner.spef
+  exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(SPEF) > $spef
+  if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
+    error "no capacitance unit to scale in $::env(SPEF)"
   }
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_$corner $spef
+  }
+  file delete $spef
 }
 # What changed since the state that cell_states took: every cell added,
 # resized, moved or removed, and the nets whose pins changed lose their wires

@@ -24,8 +24,17 @@ foreach name $change {
   dict unset held $name
 }
 
+# Every start cell stays locked until the last legalization, so that repair's
+# own legalization moves only cells of the change.
 remove_fillers
 global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set touched {}
 foreach name $change {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -52,13 +61,6 @@ if {$setup_worst < $::env(ECO_SETUP_MARGIN)} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $held [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -274,10 +274,19 @@ def main():
             continue
         reusable.setdefault(base.signature(net), (name, pin, net))
 
-    # the cones, copied down to reused nets, registers, macros and ports
+    # The cones, copied down to reused nets, registers, macros and ports.
+    # Synthesis buffers are left out, each net taking its buffer's input, and
+    # repair buffers the nets again for their placed lengths.
     copied = []
     seen = set()
     boundary = {}
+    alias = {}
+
+    def resolve(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
     stack = [patched_sinks[key] for key in changed if not (key[0] in new_registers and key[1] == "RESET_B")]
     while stack:
         net = stack.pop()
@@ -306,6 +315,10 @@ def main():
         if signature in reusable:
             boundary[net] = ("cell",) + reusable[signature]
             continue
+        if family(patched.cells[name][0]) in BUFFERS:
+            alias[net] = patched.inputs(name)[0][1]
+            stack.append(alias[net])
+            continue
         copied.append(name)
         for _, input_net in patched.inputs(name):
             stack.append(input_net)
@@ -314,6 +327,7 @@ def main():
     prefix = "eco1_"
 
     def reference(net):
+        net = resolve(net)
         if net in boundary and boundary[net][0] != "new":
             kind = boundary[net]
             if kind[0] == "port":
@@ -322,6 +336,7 @@ def main():
         return f"net {{{prefix}{net}}}"
 
     def base_net(net):
+        net = resolve(net)
         if net in boundary and boundary[net][0] != "new":
             return boundary[net][3]
         return prefix + net
