@@ -146,8 +146,7 @@ eco1-ci: $(ECO1)/final/6_final.gds
 ECO1_VIEWS := $(ECO1)/views
 
 eco1-views: $(ECO1)/final/6_final.gds
-	$(MAKE) --no-print-directory views FINAL=$(ECO1)/final VIEWS=$(ECO1_VIEWS) \
-		EQUIVALENCE="RTL_FILE_LIST=$(ECO1_SRC)/rtl/files.copy.f $(EQUIVALENCE)"
+	RTL_FILE_LIST=$(ECO1_SRC)/rtl/files.copy.f $(MAKE) --no-print-directory views FINAL=$(ECO1)/final VIEWS=$(ECO1_VIEWS)
 
 # clock insertion of the flat block at each corner, and the timing models'
 # clock-tree paths against it

@@ -1,20 +1,21 @@
-"""Functional patch of a synthesized netlist against the routed database.
+"""Functional patch of a synthesized netlist for the routed database.
 
-Compares the synthesized netlists of the base and the patched RTL, register by
-register, and writes the cells that the database lacks as a Tcl file for the
-ECO stage. Usage:
+Takes the registers that the patched RTL adds, those whose logic reads them
+and those listed as changed, copies their logic cones from the patched
+netlist down to registers, macros and ports, and writes them as a Tcl file
+for the ECO stage, with the base netlist patched the same way for the
+equivalence check. Usage:
 
-    netlist_diff.py BASE.v PATCHED.v START.def LEF... --tcl PATCH.tcl --summary SUMMARY.txt
+    netlist_diff.py BASE.v PATCHED.v START.def LEF... --changed LIST --tcl PATCH.tcl
+        --netlist PATCHED_BASE.v --summary SUMMARY.txt
 """
 
 import argparse
-import hashlib
 import re
 import sys
 from collections import defaultdict
 
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
-TIE_CELLS = {"sg13g2_tiehi", "sg13g2_tielo"}
 BUFFERS = {"sg13g2_buf"}
 
 
@@ -78,7 +79,6 @@ class Netlist:
             for pin, net in pins.items():
                 if directions[master].get(pin) == "OUTPUT":
                     self.driver[net] = ("cell", name, pin)
-        self.signatures = {}
 
     def sequential(self, name):
         master = self.cells[name][0]
@@ -89,40 +89,6 @@ class Netlist:
     def inputs(self, name):
         master, pins = self.cells[name]
         return sorted((pin, net) for pin, net in pins.items() if self.directions[master].get(pin) == "INPUT")
-
-    def signature(self, net):
-        """A structural name of the net's logic, down to registers, macros and ports."""
-        if net in self.signatures:
-            return self.signatures[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.signatures:
-                stack.pop()
-                continue
-            source = self.driver.get(current)
-            if source is None:
-                text = f"undriven {current}"
-            elif source[0] == "port":
-                text = f"port {current}"
-            elif self.sequential(source[1]):
-                text = f"register {source[1]} {source[2]}"
-            else:
-                name, pin = source[1], source[2]
-                master = self.cells[name][0]
-                missing = [n for _, n in self.inputs(name) if n not in self.signatures]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                if family(master) in BUFFERS:
-                    self.signatures[current] = self.signatures[self.inputs(name)[0][1]]
-                    stack.pop()
-                    continue
-                parts = [f"{p}={self.signatures[n]}" for p, n in self.inputs(name)]
-                text = f"{family(master)}.{pin}(" + ",".join(parts) + ")"
-            self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()[:20]
-            stack.pop()
-        return self.signatures[net]
 
     def sinks(self):
         """Every input of a register, clock gate or macro but its clock, and every output port."""
@@ -260,21 +226,10 @@ def main():
     if unknown:
         sys.exit(f"listed inputs not in the patched netlist: {sorted(unknown)[:5]}")
 
-    # nets of the base design by their logic, where the database still has the
-    # same driver by name and function
-    reusable = {}
-    for net, source in base.driver.items():
-        if source[0] != "cell":
-            continue
-        name, pin = source[1], source[2]
-        master = base.cells[name][0]
-        if master in TIE_CELLS or base.sequential(name):
-            continue
-        if name not in components or family(components[name]) != family(master):
-            continue
-        reusable.setdefault(base.signature(net), (name, pin, net))
-
-    # The cones, copied down to reused nets, registers, macros and ports.
+    # The cones are copied whole, down to registers, macros and ports. A net
+    # inside the start database is never reused, even where a cell of the same
+    # name and function drives it: repair there may have moved an inversion
+    # across it, which keeps the registers' logic but not the net's.
     # Synthesis buffers are left out, each net taking its buffer's input, and
     # repair buffers the nets again for their placed lengths.
     copied = []
@@ -310,10 +265,6 @@ def main():
                 boundary[net] = ("cell", name, pin, base_net)
             else:
                 sys.exit(f"register {name} is not in the database")
-            continue
-        signature = patched.signature(net)
-        if signature in reusable:
-            boundary[net] = ("cell",) + reusable[signature]
             continue
         if family(patched.cells[name][0]) in BUFFERS:
             alias[net] = patched.inputs(name)[0][1]
@@ -450,8 +401,6 @@ def main():
             counts[patched.cells[name][0]] += 1
         for master in sorted(counts):
             out.write(f"  {master} {counts[master]}\n")
-        reused = {b[3] for b in boundary.values() if b[0] == "cell" and not base.sequential(b[1])}
-        out.write(f"reused nets of unchanged logic: {len(reused)}\n")
         out.write(f"base cells left dead: {len(dead)}\n")
         out.write(f"synthesized cells: base {len(base.cells)}, patched {len(patched.cells)}\n")
     print(open(options.summary).read(), end="")
