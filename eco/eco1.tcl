@@ -15,7 +15,6 @@ proc escaped {name} {
 
 # new registers as their scan twins, and the copied logic
 set twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-set scan_enable [[$block findBTerm scan_en] getNet]
 set new_cells {}
 set new_registers {}
 foreach entry $eco_registers {
@@ -521,7 +520,9 @@ if {$traced != $scan_registers} {
 }
 
 # Each new register goes into the chain with room whose register nearest to
-# it is nearest, behind that register. Chains keep to 800 registers.
+# it is nearest, behind that register, and takes its scan enable from the
+# leaf of the scan_en tree that the next register reads, so that the port
+# keeps its one buffer. Chains keep to 800 registers.
 set chain_limit 800
 dict for {name clock} $new_registers {
   set inst [$block findInst $name]
@@ -551,7 +552,7 @@ dict for {name clock} $new_registers {
   set data [$next getNet]
   $next disconnect
   [$inst findITerm SCD] connect $data
-  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCE] connect [[[lindex $flops [expr {$index + 1}]] findITerm SCE] getNet]
   set q [[$inst findITerm Q] getNet]
   if {$q eq "NULL"} {
     set q [odb::dbNet_create $block ${name}_scan]

@@ -359,7 +359,9 @@ foreach lane [dict keys $areas] {
 
 # Each port net is one cell pin and a short wire: its one cell, a buffer or a tie
 # cell, has the pin within 40 um. The nets of the clock ports reach the clock pins
-# directly until the tree is built, and are passed over until then.
+# directly until the tree is built, and are passed over until then. Once it is
+# built, a clock port's one cell is the tree's root buffer, which the tree
+# builder places, so its distance is not held.
 set reach [expr {round(40 * $units)}]
 set furthest 0
 set checked 0
@@ -375,6 +377,8 @@ foreach bterm [$block getBTerms] {
   if {$clock} continue
   set name [$bterm getName]
   set iterms [$net getITerms]
+  set root [expr {[$net getSigType] eq "CLOCK" && [llength $iterms] == 1 &&
+    [string match clkbuf_0_* [[[lindex $iterms 0] getInst] getName]]}]
   if {[llength $iterms] != 1} {
     fail "port $name connects to [llength $iterms] cell pins"
     continue
@@ -387,6 +391,7 @@ foreach bterm [$block getBTerms] {
   set box [[lindex $iterms 0] getBBox]
   set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2) + \
     abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2)}]
+  if {$root} continue
   set furthest [expr {max($furthest, $distance)}]
   incr checked
   if {$distance > $reach} {
