@@ -95,6 +95,13 @@ foreach mode {func shift} {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
   }
 }
+# As in the layout flow, scan_en is timed like any other input in the
+# functional mode, since the router neither checks nor repairs the slew of a
+# net that case analysis holds constant. The timing step reads the
+# constraints as sign-off does.
+if {![info exists ::env(ECO_SIGNOFF_CONSTRAINTS)]} {
+  set ::env(SCAN_EN_FREE) 1
+}
 set ::clock_tree_built 1
 foreach mode {func shift} {
   read_sdc -mode $mode $root/constraints/$mode.sdc

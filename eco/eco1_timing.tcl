@@ -1,3 +1,4 @@
+set ::env(ECO_SIGNOFF_CONSTRAINTS) 1
 source [file join [file dirname [info script]] eco1_common.tcl]
 
 # worst slack of each scene, over all paths and over the paths that end at
@@ -32,6 +33,13 @@ report_checks -path_delay max -scenes {func_slow shift_slow} -through [get_pins 
 report_checks -path_delay min -scenes {func_fast shift_fast} -through [get_pins -of_objects $new_cells] -group_path_count 5 \
   -fields {fanout cap slew} -digits 3 > $reports/changed_hold.rpt
 
+# The router leaves out the nets that case analysis holds constant, such as
+# the scan_en tree, which sign-off checks too, so case analysis is lifted for
+# the electrical limits.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
   set file $reports/timing_$kind.rpt
   report_check_types $option -violators -scenes $scenes > $file
