@@ -369,8 +369,8 @@ not show, and each has its cover.
      - risk
      - Repair acts on new cells and touched nets only; the routed change is
        timed on an extraction that equals sign-off's.
-     - ECO timing step (setup +0.266 ns, through the change +0.287 ns, hold
-       +0.043 ns); sign-off slack and electrical checks.
+     - ECO timing step (setup +0.221 ns and hold +0.122 ns through the change,
+       E02); sign-off slack and electrical checks (SO12).
    * - E5
      - Free space beside the error unit is short and fragmented, so new
        cells spread.

@@ -15,8 +15,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-stage of the layout. The views of the hand-off are those of release 1.1,
-written and read back by the clean-checkout sign-off run SO9.
+stage of the layout of release 1.1, and ``make eco1-views`` writes those of
+release 1.2 into ``build/eco1/views/`` from the layout of its ECO. The views of
+the hand-off are those of release 1.2; its pins, pin order, outline, power
+grid and abstract are those of release 1.1, since the ECO moves no cell and
+touches no pin. Both sets are written and read back by ``make signoff``.
 
 ===================== ============== ======================= ==========================================
 File                  View           Corner or mode          Content
@@ -198,8 +201,29 @@ count from the mean arrival at the block's registers, the chip's tree
 balancing takes each clock pin as a sink whose insertion delay is the mean of
 its flops. The timing models carry the same trees as their minimum and maximum
 clock tree paths. In release 1.0 these were 4 to 22 ps below the figures of
-the table at the same input slew (I01); for release 1.1 that comparison was
-not repeated.
+the table at the same input slew (I01). ``make check-model-insertion``
+compares the models' clock tree paths with the flat block, measured the same
+way, at every slew of the tables. For release 1.1 they agree within 1.9 ps,
+once the 23.5 ps (``clk``) and 9.6 ps (``axi_clk``) at the slow corner that
+the report's ``sg13g2_buf_4`` adds at the pin are taken off (I02).
+
+Release 1.2 hangs its 36 new registers on leaves of the ``clk`` tree that had
+room. Few such leaves lie near the error unit, and those taken belong to an
+earlier family of leaves, so the spread of the ``clk`` insertion delay at the
+flops widens. The memory clock pins and ``axi_clk`` are unchanged.
+
+=========== ====== ============= =============
+Clock       Corner Release 1.1   Release 1.2
+=========== ====== ============= =============
+``clk``     slow   1.738 - 2.057 1.323 - 2.153
+``clk``     fast   0.734 - 0.862 0.544 - 0.874
+=========== ====== ============= =============
+
+Delays are in ns at the flops' clock pins, minimum to maximum, from the same
+report (E02). The means (1.918 ns slow, 0.804 ns fast) move by 10 ps or
+less, so the port budgets and the chip's balancing keep their reference. The
+timing models of release 1.2 carry the wider spread in their clock tree
+paths and agree with the flat block within 1.7 ps.
 
 In scan shift both clocks run at 25 MHz, in phase, within the same 0.15 ns
 at the pins.

@@ -156,8 +156,7 @@ The folders are variables, so the check runs on any views folder and the
 insertion reports of the same layout (the views must hold ``ceq_top.def``,
 ``func.sdc``, and the SPEF and model of each corner)::
 
-    make -f Makefile -f scripts/model_insertion.mk BUILD=build/h_NAME \
-        MODEL_INSERTION_VIEWS=build/eco1/views MODEL_INSERTION_REPORTS=build/eco1/reports \
+    make MODEL_INSERTION_VIEWS=build/eco1/views MODEL_INSERTION_REPORTS=build/eco1/reports \
         check-model-insertion check-model-insertion-bad-input
 
 ``MODEL_INSERTION_OUT`` (default ``$(BUILD)/model_insertion``) takes the
@@ -165,16 +164,27 @@ tables and logs. Without these variables the check reads ``$(BUILD)/views``
 and ``$(BUILD)/reports``. The target builds neither, so ``make views`` and
 ``make report-insertion`` of the same layout come first.
 
+Release 1.2
+-----------
+
+``make eco1-model-insertion`` writes the insertion reports of the ECO's
+layout and runs the check on its views (make eco1-views). On the layout of
+commit a15eff7 it passed at both corners: every table value within 0.01 ps
+of the flat block, and the models within 1.7 ps of the report less its
+driver. The new registers sit on an earlier family of ``clk`` leaves, so the
+spread of the flops' insertion widens (slow corner 1.323 to 2.153 ns against
+1.738 to 2.057 ns, report figures), and the models' clock tree paths follow
+it (``clk`` rise at slew 0: minimum 1.270 ns, maximum 2.100 ns). The
+integration notes give both releases.
+
 Not checked
 -----------
 
-Release 1.2 has no views yet, and the check has not run on them. Its report
-must come from the ECO layout, and ``make report-insertion`` reads
-``$(BUILD)/final/6_final.odb``. The falling edge is compared in the
+The falling edge is compared in the
 ideal-edge pass alone, since the report has rising edges only. Slews between
 the tables' points are compared only at the driver's slew. The shift mode's
 constraints were not used, as the models are written from the functional
-ones. The reports in ``build/reports`` were written 42 minutes before
+ones. For release 1.1, the reports in ``build/reports`` were written 42 minutes before
 ``build/final`` was last rebuilt. Their sink counts equal those of the present
 views and their figures agree within 1.1 ps, so they were taken as the
 reports of this layout.
