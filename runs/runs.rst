@@ -287,3 +287,39 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,176,246
+   * - D01 release 1.1, the kit's extra DRC rules
+     - 1d8b1f1, layout of 50317b9
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,176,246
+   * - E02 release 1.2, ECO on the routed database of release 1.1
+     - a15eff7
+     - GDS, ECO timing step passes (827 cells added, 313 removed, none of release 1.1 moved)
+     - +0.221 (own extraction equal to sign-off's)
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,182,730
+   * - SO12 releases 1.1 and 1.2, make signoff, clean checkout
+     - a15eff7
+     - sign-off: ceq_top PASS; ceq_top_eco1 FAIL (power 134.12 mW against 134, no recorded row yet)
+     - +0.220
+     - 0
+     - +0.062
+     - n/a
+     - 0
+     - 2,182,730
+   * - SO11 release 1.2, sign-off without DRC and LVS, figures recorded
+     - a15eff7
+     - sign-off, FAIL on the power goal alone (134.12 mW against 134)
+     - +0.220
+     - 0
+     - +0.062
+     - n/a
+     - not run
+     - 2,182,730
