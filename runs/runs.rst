@@ -323,3 +323,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - not run
      - 2,182,730
+   * - D02 release 1.2, the kit's extra DRC rules
+     - a15eff7
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,182,730

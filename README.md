@@ -19,16 +19,42 @@ lanes an area of its own in two rows of eight, with the reduction spine and
 the error unit between the rows, and places one buffer beside every data
 port's pin.
 
-Release 1.1 is commit 81c978c, and release 1.0 remains commit 9a085f7 in the
-history. `make signoff` in a clean checkout of release
-1.1 rebuilt the layout to GDS, ECO stage included, wrote every hand-off view
-and read it back, and passed every own check. Its sign-off step was ended by
-the kernel for lack of memory while SO10 ran beside it, and the sign-off
-command, run again in that clone with the release bars, ended in SIGNOFF PASS
-(SO9). `signoff run signoff/ceq_top.toml --release` on
-the same layout ended in SIGNOFF PASS with the release bars and the lock
-compared (SO10). The run records are in `runs/`, and
-`runs/signoff.csv` holds the recorded figures (SO8).
+The layout of release 1.2 is that of commit a15eff7. It adds the
+saturation counts (SAT at 0x0018) and the revision in ID, made as an ECO on
+the frozen, routed layout of release 1.1, which remains commit 81c978c and
+signed off (release 1.0 is 9a085f7). `make signoff` in a clean checkout
+rebuilt release 1.1 byte for byte, gave it SIGNOFF PASS again, applied the
+ECO and passed every own check and read-back of both layouts (SO12). The
+sign-off of release 1.2 passes every check but one goal: its power is
+134.12 mW against the 134 mW that it keeps from release 1.1, so **release 1.2
+is not signed off** and the miss stands in `signoff/pending`. SO11 recorded
+its figures in `runs/signoff.csv`. The kit's extra DRC rules, which release
+runs leave out at this size, ran once on each layout (D01, D02). The run
+records are in `runs/`.
+
+## Release notes, 1.2
+
+SAT is a new read-only core register: bits [15:0] count, modulo 2^16, the
+equalized chips of carrier 0 whose I or Q sat12 clipped, and bits [31:16]
+those of carrier 1. It is reset by `rst_n` alone and read like CHIPS. ID
+bits [15:8] hold the revision, 1 from this release, so ID reads 0xCE01_0110.
+The interface document gives the count's edge, a read at that edge, each
+reset alone and dropped chips, and says what differs from release 1.1.
+
+The RTL, model, bench and vectors of release 1.1 are unchanged; the change
+is a set of patches in `eco/`, which make applies to a copy. The ECO
+(`make eco1`, run E02) synthesizes the patched RTL with the settings of
+release 1.1, takes the netlist difference that the equivalence check proves
+complete, copies the changed cones into the routed database of release 1.1
+(36 registers, 511 cells), removes the 313 cells that the change leaves dead,
+hangs the new registers on clock-tree leaves with room, puts them on the scan
+chains, and repairs and routes the changed nets alone, in two rounds on an
+extraction that equals sign-off's. No cell of release 1.1 moves or changes
+size; `signoff/ceq_top_eco1.toml` holds pins, pin order, outline, placement
+and clock tree to release 1.1 and bounds the cells added and removed and the
+nets rerouted. `tools/README.rst` lists the ECO's steps and the tool that runs
+each. The change was reviewed from the specification and the patch alone
+(design review E1 to E14).
 
 ## Release notes, 1.1
 
@@ -47,58 +73,75 @@ guards.
 
 ## Targets and results
 
-Figures of release 1.1 come from SO8, the sign-off of the layout of 81c978c
-without its DRC and LVS checks, which SO9 and SO10 ran; those of release 1.0
+Figures of release 1.2 come from SO12, the clean-checkout `make signoff` of
+a15eff7, with D02 for the kit's extra DRC rules; those of release 1.1 from
+SO8 (DRC and LVS from SO10, extra rules from D01), and those of release 1.0
 from SO6.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup slack +0.167 ns | setup slack +0.249 ns | SO8 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met in the same analysis | SO8 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns (func and shift) | SO8 |
-| Scan shift | 25 MHz | met | setup +17.088 ns, hold +0.063 ns | SO8 |
-| Power, sustained workload, typical corner | at most 134 mW (project goal, a fifth below 1.0) | 167.8 mW | 133.6 mW | SO8, W02 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths (specification) | none set (2.12 ns reached) | met; clock tree worst 0.275 ns at the slow corner (register clock pins 0.168 ns) | SO8, own check |
-| Port budgets, drivers, loads, derates | the specification's | pass | sdc, constrained and clocks checks pass | SO8 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's own bar 142,500) | 94,036 synthesized | 96,315 synthesized (91,782 without buffers and ties), 127,983 placed | SO8 |
-| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area (98.7% or more of its registers) | F11 |
-| Outline | 1.6:1, wide east-west; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | SO8 |
-| Throughput | 34 cycles per chip interval at most | 34 | 34 | bench `test=workload` |
-| Error loop | at most 11 cycles | 11 | 11, asserted on every update pass | bench |
-| Searcher bus latency | exactly 2 | 2 | 2, asserted in every cycle | bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains of at most 789, all shift through | own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified, no TopMetal2 shape | SO8, own check |
-| Static IR drop | 3% per rail | 0.26% | 0.14% (1.6 mV) | SO8 |
-| Router DRC, antennas, DRC, LVS | clean | clean | clean (router DRC 0; DRC and LVS with the kit's main rules, SO10) | SO8, SO9 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100% and 99.7%; every drawn mutant killed (100% and 100%) | SO8 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | read back | read back; models within 10 ps of the flat block with and without drivers (2.7 ps) | F11, SO9 |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup slack +0.167 ns | setup slack +0.249 ns | setup slack +0.220 ns (through the change) | SO12 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met in the same analysis | met in the same analysis | SO12 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns (func and shift) | +0.062 ns (func and shift) | SO12 |
+| Scan shift | 25 MHz | met | setup +17.088 ns, hold +0.063 ns | setup +17.025 ns, hold +0.062 ns | SO12 |
+| Power, sustained workload, typical corner | at most 134 mW (project goal, a fifth below 1.0) | 167.8 mW | 133.6 mW | 134.1 mW, **missed by 0.12 mW** (`signoff/pending`) | SO12 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths (specification) | none set (2.12 ns reached) | met; clock tree worst 0.275 ns at the slow corner (register clock pins 0.168 ns) | met; clock tree worst 0.275 ns (register clock pins 0.170 ns) | SO12, own check |
+| Port budgets, drivers, loads, derates | the specification's | pass | sdc, constrained and clocks checks pass | the same | SO12 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's own bar 142,500) | 94,036 synthesized | 96,315 synthesized (91,782 without buffers and ties), 127,983 placed | 96,520 synthesized (92,257 without buffers and ties), 128,497 placed | SO12 |
+| ECO | no cell of release 1.1 moved or resized; pins, outline, placement and clock tree held | | | 0 moved, 0 resized; 827 cells added (bound 1,166), 313 removed (490), 2,400 nets rerouted (4,968); frozen check passes | SO12, E02 |
+| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area (98.7% or more of its registers) | unchanged | F11 |
+| Outline | 1.6:1, wide east-west; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | SO12 |
+| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | bench `test=workload` |
+| Error loop | at most 11 cycles | 11 | 11, asserted on every update pass | 11 | bench |
+| Searcher bus latency | exactly 2 | 2 | 2, asserted in every cycle | 2 | bench |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains of at most 789, all shift through | 22 chains of at most 796, all shift through | own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified, no TopMetal2 shape | the same | SO12, own check |
+| Static IR drop | 3% per rail | 0.26% | 0.14% (1.6 mV) | 0.14% (1.65 mV) | SO12 |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean; the kit's extra rules clean (D01) | clean; the kit's extra rules clean (D02) | SO12, D02 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100% and 99.7%; every drawn mutant killed | 100% and 99.7% with `test=saturation`; every drawn mutant killed | SO12 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | read back | read back; models within 10 ps of the flat block with and without drivers (2.7 ps) | read back; clock tree paths of the models within 1.7 ps of the flat block | SO12, I02 |
 
 ## Closed, open and not checked
 
-Closed in this release: the power target (133.6 mW against 134 mW), the
-lanes' areas (design review L8), the transition limits with their clock-tree
-slew check, and the port buffers at the pins, which withdraw the request for
-extra hold margin at 76 inputs (L7). The power record of release 1.0 by group
-and unit is W01.
+Closed in release 1.2: the saturation counts and the revision, specified,
+patched, reviewed (E1 to E14) and tested by the patched bench; the ECO on the
+frozen layout, in make and CI, with no cell of release 1.1 moved; the views
+of release 1.2 with their read-backs; the comparison of the timing models'
+clock tree paths with the flat block, for both releases (I02); and the kit's
+extra DRC rules on both layouts (D01, D02).
 
 Open points and known weaknesses:
 
-- The power target is met by 0.4 mW only. The lane areas cost about 5 mW of
-  wire and repair power against the interleaved lanes of release 1.0 (F11),
-  and repair and rebuilt logic grew with them.
+- **Release 1.2 is not signed off.** Its power is 134.12 mW against the goal
+  of 134 mW that it keeps from release 1.1: the 36 new registers run on the
+  ungated core clock and load 19 clock leaves (SO12). The miss stands in
+  `signoff/pending`; a clock gate in front of the counters, which load only
+  with a count, is the next attempt. Every other check of `ceq_top_eco1`
+  passes (SO12, SO11), and release 1.1 remains signed off (SO12).
+- The new registers sit on the earlier of the two families of `clk` leaves,
+  the only ones with room near the error unit, so the spread of the clock
+  insertion at the flops widens (1.323 to 2.153 ns at the slow corner, from
+  1.738 to 2.057 ns) and the timing models carry it. The means move by 10 ps
+  or less.
+- The netlist difference is proved complete on the synthesized netlists; the
+  routed result is proved equal to the patched RTL afterwards (CI, views,
+  sign-off).
+- Counter bits 13 to 15 of SAT are reached by no bench run (2^13 clipped
+  chips would take far over the run budget), so the wrap at 2^16 is covered
+  only by the reviews' own simulations.
+- The power goal of release 1.1 was met by 0.4 mW only, and the lane areas
+  cost about 5 mW against interleaved lanes (F11).
 - The coefficient read-back is a timing exception (a path of two cycles from
-  `request_index` to `cf_rdata`). An assertion guards it, and the locked
-  bench exercises it in the runs that read coefficients.
+  `request_index` to `cf_rdata`). An assertion guards it.
 - A mutant that forces a stage clock gate's enable on only costs power, so no
-  bench run can kill it. Sign-off's mutant check drew none in these runs.
+  bench run can kill it.
 - The proof of M01 models the lanes' error sets. No chip-level route was tried
-  against the abstract. The timing models' clock tree paths were not compared
-  with the insertion delays again.
+  against the abstract.
 
 Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
-covers it), the inside of the kit's SRAM macros, and glitch power. The
-release runs leave out the kit's extra DRC rules at this size, and this
-release has no run of them (see SO9).
+covers it), the inside of the kit's SRAM macros, and glitch power. Both
+configurations leave the kit's extra DRC rules out of `make signoff`, as a
+release run does; they ran on each layout on their own (D01, D02).
 
 ## Using the repository
 
@@ -110,14 +153,21 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 the full design through synthesis, placement, clock tree and detailed routing
 (failing on any unconstrained endpoint, unmatched constraint, illegal macro,
 unconnected supply, unrouted net, router DRC marker or negative slack that
-`signoff/pending` does not list), runs the ECO stage, proves the routed
-netlist equal to the RTL,
-holds the placement to the floorplan and scan targets, and runs the early
-sign-off on the placed design. It takes about 10 minutes on 8 cores.
+`signoff/pending` does not list), runs the post-route ECO stage, proves the
+routed netlist equal to the RTL, holds the placement to the floorplan and scan
+targets, and runs the early sign-off on the placed design. It then applies the
+ECO of release 1.2 to that layout, runs the same checks of the routed design
+on it, proves its routed netlist equal to the patched RTL, and runs the lock,
+design and bench checks of `signoff/ceq_top_eco1.toml`. It takes about
+20 minutes on 8 cores.
 
-`make signoff` rebuilds every stage to GDS from a clean checkout, ECO stage
-included, writes the hand-off views with their read-backs and runs the whole
-sign-off and the own checks (about 80 minutes, most of it in the DRC deck).
+`make signoff` rebuilds release 1.1 to GDS from a clean checkout, ECO stage
+included, checks its final DEF against the release's
+(`make check-release-1.1`), writes the hand-off views with their read-backs
+and runs the sign-off and the own checks, then applies the ECO of release 1.2
+(`make eco1`) and does the same for its layout (`make eco1-views`,
+`make eco1-model-insertion`, `make eco1-checks`), the two sign-off runs one
+after the other (about 95 minutes).
 `make views` writes the GDS, DEF, LEF, routed netlist, SPEF and Liberty at
 the slow and fast corners, and the SDC of each mode with the port budgets
 written out, into `build/views/`, and reads each of them back
@@ -129,10 +179,12 @@ targets: `make test`, `make synth`, `make floorplan`, `make place`,
 (check-exceptions, check-xprop, check-random-start, check-scan, check-tm2,
 check-clock-slew, prove-accumulator), `make check-floorplan`, `make early`, `make reports`
 (report-growth, report-paths, report-insertion), `make report-power` and
-`make doc-picture`.
+`make doc-picture`, and for release 1.2 `make eco1-src` (the patched copy)
+and `make eco1-synth`.
 
 The project needs the sign-off command `signoff` (it is the project's
-sign-off, and `signoff/ceq_top.toml` configures it), OpenROAD-flow-scripts in
+sign-off, and `signoff/ceq_top.toml` and `signoff/ceq_top_eco1.toml`
+configure it), OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout's Python
 module, Verilator, Python 3 with NumPy, Yosys, SymbiYosys and Z3 for the
 proof, and the synthesis, layout, simulation and equivalence tools that
@@ -150,7 +202,8 @@ proof, and the synthesis, layout, simulation and equivalence tools that
 | `model/`, `tests/` | Reference model, vector generator and generated vectors |
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/`, `tools/`, `scripts/` | Layout flow settings and scripts (ECO stage and views included), tool-specific files, own checks and reports |
+| `flow/`, `tools/`, `scripts/` | Layout flow settings and scripts (post-route ECO stage and views included), tool-specific files, own checks and reports |
 | `formal/` | Proof of the window accumulator mutant |
+| `eco/` | Release 1.2: RTL, model, vector and bench patches, and the ECO stage's scripts |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `runs/` | Run table and records |
