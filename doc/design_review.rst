@@ -319,8 +319,11 @@ Review of the release 1.2 change
 --------------------------------
 
 The specification of release 1.2 and its RTL patch were reviewed with nothing
-else, once for the first patch and again after the counters were split into
-bytes with a registered carry. The reviews worked the cases through by hand
+else, once for the first patch, again after the counters were split into
+bytes with a registered carry, and a third time after each byte got a clock
+gate of its own (E15 to E20, with a model of the gated counters that matched
+an ungated 16-bit counter over 1,226,459 cycles, and five faulty variants of
+it that failed). The reviews worked the cases through by hand
 and in small simulations of the patch's counter lines against a plain 16-bit
 counter (0 mismatches, wraps at 0x00FF and 0xFFFF, back-to-back events,
 random resets, every clip boundary from -3,000 to 3,000). No fault was shown
@@ -420,6 +423,52 @@ not show, and each has its cover.
      - none found
      - None needed.
      - ECO timing step; sign-off slack.
+   * - E15
+     - In shift mode a gated register is clocked one gate delay after the
+       ungated register before it in the chain, which leaves about 0.0 to
+       0.1 ns of scan-data hold at the fast corner before wire and skew.
+     - risk
+     - Hold repair of the ECO acts in the shift mode too. A register may go
+       behind a new register placed before it, so a byte's registers tend to
+       follow each other.
+     - ECO timing step (shift fast hold +0.120 ns through the change, E03);
+       sign-off slack in the shift mode.
+   * - E16
+     - The core reset's release reaches the D pin of a gated register before
+       the late gated edge, so the byte loads 1, not 0, and SAT reads
+       0x0101_0101 after a core reset.
+     - risk
+     - Hold repair on those paths.
+     - ECO timing step (func fast hold +0.120 ns through the change, E03);
+       sign-off slack. No bench run simulates the layout with its delays.
+   * - E17
+     - ``sg13g2_slgcp_1``, the only gate with a test enable, reaches the
+       0.3 ns clock slew limit at about 46 fF, which leaves about 23 fF of
+       wire for its eight registers.
+     - risk
+     - Seen on the first layout with gates (0.87 ns). Each gate drives its
+       byte through a ``sg13g2_buf_4``.
+     - ECO timing step (no slew violation, E03); ``make eco1-checks``
+       (``check-clock-slew``); sign-off electrical.
+   * - E18
+     - The gate delays the counters' launch to the read data register by
+       0.26 to 0.33 ns at the slow corner.
+     - risk
+     - None needed while the slack is positive.
+     - ECO timing step (func slow setup +0.406 ns through the change, E03);
+       sign-off slack.
+   * - E19
+     - The stitching rule did not say where a register goes when the
+       nearest chain is full.
+     - fault (text)
+     - Corrected: the nearest chain with room.
+     - ECO stage (800 per chain); ``make eco1-checks`` (scan shift).
+   * - E20
+     - The module table did not name the saturation counts under
+       ``ceq_error``.
+     - fault (text)
+     - Corrected.
+     - None needed.
 
 The counters of the first patch missed setup by up to 0.49 ns after routing,
 because the legalized cells of a 16-bit ripple increment lay scattered in the

@@ -30,7 +30,8 @@ Module                          Function
                                 error register sets, coefficient update
 ``ceq_coef_rf``                 16-entry coefficient register file of one lane
 ``ceq_reduce``                  Adder tree over the lanes, window accumulation
-``ceq_error``                   Chip rounding, error, shift counts, broadcast
+``ceq_error``                   Chip rounding, error, shift counts, broadcast,
+                                saturation counts (from release 1.2)
 ``ceq_cpich``                   Scrambling-code generator of one carrier
 ``ceq_chip_buf``                Chip ring of one carrier, read port, bypass
 ``ceq_sram_2p``                 Wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -271,8 +272,12 @@ They are read like CHIPS: the AXI side's read multiplexer takes the counter
 outputs directly, as a timed path of one core cycle from ``clk`` to the
 ``axi_clk`` edge that loads the read data register. A count made at that edge
 is therefore not in the value read and is seen by the next read, so a read
-neither loses nor doubles a count. The counters run on the core clock without
-a clock gate and are scan registers on the existing chains.
+neither loses nor doubles a count. Each byte of a counter has its own clock
+gate, opened by the error unit's core reset and by a count of that byte (for
+the upper byte, a count with the carry set), so the counters load only with a
+count; a gate clocks eight registers, within the fanout limit of 8. The event
+and carry registers run on the core clock without a gate. All 36 registers
+are scan registers on the existing chains.
 
 Each reset is captured at its port, and the other domain takes a registered
 copy of it. The request toggles, their detectors and the pending request state
@@ -286,7 +291,8 @@ Every clock gate is a ``ceq_clock_gate``, whose test enable is ``scan_en``.
 Every gate enable includes the reset of its domain, so that a synchronous
 reset reaches the registers behind a closed gate. The gates are of two kinds.
 Each coefficient register-file entry and each error register set has its own
-gate, opened for a write. The read pipeline is gated by stage, so that a stage
+gate, opened for a write (from release 1.2, so has each byte of the
+saturation counts, opened for a count). The read pipeline is gated by stage, so that a stage
 loads only in the cycles that carry data of a read of the schedule:
 
 ============================ ========== ====================== =========================
@@ -528,25 +534,33 @@ they are. The RTL, model, testbench and vector changes stand as patches,
 which the build applies to a copy.
 
 The change adds 36 registers (two 16-bit counters, their two carry
-registers and two event registers) with their incrementers, one word of the AXI read
-multiplexer, and changes the constant of ID. The ECO takes the logic cones of the new and changed registers from a
-synthesis of the patched RTL with the settings of release 1.1. The changed
-registers are the new ones, those whose logic reads them (the AXI read data)
-and those that the equivalence check finds different (the read and write
-responses, since 0x0018 is now used). Logic that already exists unchanged in
-the database is reused, and the logic that the change leaves dead is
-removed. No cell of release 1.1 moves or changes size.
+registers and two event registers) with their incrementers, four clock gates
+(one for each counter byte), one word of the AXI read multiplexer, and changes the
+constant of ID. The ECO takes the logic cones of the new and changed registers
+and gates from a synthesis of the patched RTL with the settings of release
+1.1. The changed registers are the new ones, those whose logic reads them (the
+AXI read data) and those that the equivalence check finds different (the read
+and write responses, since 0x0018 is now used). The cones are copied whole,
+down to registers, memories and ports, so no net inside the database of
+release 1.1 is reused, and the logic that the change leaves dead is removed.
+No cell of release 1.1 moves or changes size.
 
-The new registers are scan registers. Each goes into the chain whose
-register nearest to it is nearest, behind that register, and every chain
+The new registers are scan registers. Each goes into the chain with room
+whose register nearest to it is nearest, behind that register (which may be
+a new register placed before it), and every chain
 stays within 800 registers (the chains of release 1.1 hold 788 or 789, so
-a chain takes at most 12 new registers, or 11). Their clock pins go to existing leaves of the core
+a chain takes at most 12 new registers, or 11). The clock pins of the new
+gates and of the event and carry registers go to existing leaves of the core
 clock tree that no clock gate lies above, that clock no memory, that have
-room under the fanout limit of 8 and whose slew is below 0.2 ns. Few leaves
-have room, so registers that feed each other (a counter, its carry and its
-event register) take one cluster of leaves within 250 um and 50 ps of one
+room under the fanout limit of 8 and whose slew is below 0.2 ns. Each
+counter byte hangs on its own gate through a buffer (``sg13g2_buf_4``), all
+placed beside the gate, since the gate alone gave its eight clock pins up to
+0.87 ns of slew where free sites lie scattered. Few leaves have room,
+so the cells that feed each other (a counter's gates, its carry and its event
+register) take one cluster of leaves within 250 um and 50 ps of one
 insertion delay, which keeps their skew small, and are placed beside those
-leaves. The tree has a family of leaves near 1.4 ns and one near 2.0 ns at
+leaves. A new gate takes its test enable from the scan_en leaf of the first
+register behind it. The tree has a family of leaves near 1.4 ns and one near 2.0 ns at
 the slow corner, and the counters sit on the earlier family, about 300 um
 from the error unit. The paths into and out of them have the slack for that.
 

@@ -13,17 +13,28 @@ proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-# new registers as their scan twins, and the copied logic
+# new registers as their scan twins, new clock gates as synthesized, and the
+# copied logic. A register behind a new clock gate takes its clock from the
+# gate; every other new register and gate hangs on a leaf of the tree.
 set twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set new_cells {}
 set new_registers {}
+set new_gates {}
+set gated {}
 foreach entry $eco_registers {
-  lassign $entry name master clock
-  if {![dict exists $twins $master]} {
-    error "register $name of $master has no scan twin"
+  lassign $entry name master clock gate
+  if {$master eq "sg13g2_slgcp_1"} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+    dict set new_gates [$inst getName] $clock
+  } elseif {[dict exists $twins $master]} {
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] [escaped $name]]
+  } else {
+    error "register $name of $master is neither a clock gate nor a register with a scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] [escaped $name]]
   dict set new_registers [$inst getName] $clock
+  if {$gate ne ""} {
+    dict set gated [$inst getName] [escaped $gate]
+  }
   lappend new_cells $inst
 }
 foreach entry $eco_cells {
@@ -143,6 +154,45 @@ while {[llength $dropped] > 0} {
   }
 }
 puts "eco: [llength $new_cells] cells created ($ties ties), [llength $removed_names] dead cells removed"
+
+# the new gates' outputs are clock nets, each within the fanout limit
+dict for {name clock} $new_gates {
+  set net [[[$block findInst $name] findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock gate $name drives nothing"
+  }
+  $net setSigType CLOCK
+  set sinks [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+  if {$sinks > 8} {
+    error "clock gate $name drives $sinks registers, over the fanout limit of 8"
+  }
+}
+dict for {name gate} $gated {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL" || $net ne [[[$block findInst $gate] findITerm GCLK] getNet]} {
+    error "register $name is not clocked by its gate $gate"
+  }
+}
+
+# The gate's own output is too weak for eight clock pins spread over the
+# free sites around it (0.87 ns of slew on a first layout), so each gate
+# drives its registers through a buffer of the tree's kind.
+set gate_buffers {}
+dict for {name clock} $new_gates {
+  set gated_net [[[$block findInst $name] findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] [string map {.u_cell .u_buffer} $name]]
+  set net [odb::dbNet_create $block [$gated_net getName]_buffered]
+  $net setSigType CLOCK
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $net
+  dict set gate_buffers [$buffer getName] $name
+  lappend new_cells $buffer
+}
 set stream [open $reports/removed_cells.txt w]
 puts $stream [join [lsort $removed_names] \n]
 close $stream
@@ -311,6 +361,11 @@ foreach name [lsort -dictionary [dict keys $new_registers]] {
   lappend groups $members
 }
 
+# the new cells that hang on leaves: registers without a new gate, and gates
+proc leaf_sinks {names} {
+  lmap name $names { if {[dict exists $::gated $name]} continue; set name }
+}
+
 set targets {}
 set clusters {}
 set medians {}
@@ -350,7 +405,7 @@ foreach names $groups {
     }
     set room [tcl::mathop::+ 0 {*}[lmap member $members { lindex [dict get $leaves $clock] [lindex $member 1] 2 }]]
     set cost [expr {[distance [lindex $seed 1] $middle] + $weight * abs([lindex $seed 3] - $median)}]
-    if {$room >= [llength $names] && ($chosen eq "" || $cost < $lowest)} {
+    if {$room >= [llength [leaf_sinks $names]] && ($chosen eq "" || $cost < $lowest)} {
       set chosen [list $seed [lsort -integer -index 0 $members]]
       set lowest $cost
     }
@@ -359,12 +414,12 @@ foreach names $groups {
     error "no cluster of leaves of $clock has room for the [llength $names] registers of [lindex $names 0]"
   }
   lassign $chosen seed members
-  puts [format "eco: %d registers from %s on leaves near %.3f ns, %.0f um from the middle of %s (its median insertion delay %.3f ns)" \
-    [llength $names] [lindex $names 0] [lindex $seed 3] [expr {[distance [lindex $seed 1] $middle] / double($units)}] $unit $median]
+  puts [format "eco: %d registers and gates from %s, %d of them on leaves near %.3f ns, %.0f um from the middle of %s (its median insertion delay %.3f ns)" \
+    [llength $names] [lindex $names 0] [llength [leaf_sinks $names]] [lindex $seed 3] [expr {[distance [lindex $seed 1] $middle] / double($units)}] $unit $median]
 
   # the cluster's leaves filled from its seed outwards
   dict set clusters $names [lmap member $members { lindex $member 1 }]
-  set queue $names
+  set queue [leaf_sinks $names]
   foreach member $members {
     set index [lindex $member 1]
     set choices [dict get $leaves $clock]
@@ -380,10 +435,21 @@ foreach names $groups {
     lset choices $index 2 $room
     dict set leaves $clock $choices
   }
+  # a register behind a new gate is placed beside its gate, as is the gate's buffer
+  foreach name $names {
+    if {[dict exists $gated $name]} {
+      dict set targets [$block findInst $name] [dict get $targets [$block findInst [dict get $gated $name]]]
+    }
+  }
+  dict for {buffer gate} $gate_buffers {
+    if {$gate in $names} {
+      dict set targets [$block findInst $buffer] [dict get $targets [$block findInst $gate]]
+    }
+  }
 }
 close $clock_report
 
-set logic [lmap inst $new_cells { if {[dict exists $new_registers [$inst getName]]} continue; set inst }]
+set logic [lmap inst $new_cells { if {[dict exists $new_registers [$inst getName]] || [dict exists $gate_buffers [$inst getName]]} continue; set inst }]
 settle $logic 8
 foreach inst $new_cells {
   if {![dict exists $targets $inst]} {
@@ -424,6 +490,7 @@ set clock_report [open $reports/clock_leaves.txt w]
 dict for {names indices} $clusters {
   set clock [dict get $new_registers [lindex $names 0]]
   set choices [dict get $leaves $clock]
+  set names [leaf_sinks $names]
   foreach name $names {
     set net [[[$block findInst $name] findITerm CLK] getNet]
     foreach index $indices {
@@ -525,6 +592,7 @@ if {$traced != $scan_registers} {
 # keeps its one buffer. Chains keep to 800 registers.
 set chain_limit 800
 dict for {name clock} $new_registers {
+  if {[dict exists $new_gates $name]} continue
   set inst [$block findInst $name]
   set x [[$inst getBBox] xMin]
   set y [[$inst getBBox] yMin]
@@ -561,6 +629,19 @@ dict for {name clock} $new_registers {
   $next connect $q
   dict set chains $port [linsert $flops [expr {$index + 1}] $inst]
 }
+# Each new gate takes its test enable from the scan_en leaf of the first
+# register behind it, the port keeping its one buffer.
+dict for {name clock} $new_gates {
+  set behind [lsort -dictionary [lmap {register gate} $gated { if {$gate ne $name} continue; set register }]]
+  if {[llength $behind] == 0} {
+    error "clock gate $name clocks no new register"
+  }
+  set enable [[[$block findInst [lindex $behind 0]] findITerm SCE] getNet]
+  set iterm [[$block findInst $name] findITerm SCE]
+  $iterm disconnect
+  $iterm connect $enable
+}
+
 set chain_report [open $reports/scan_chains.txt w]
 foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { if {[string match {scan_in\[*\]} [$bterm getName]]} { $bterm getName } else continue }]] {
   set flops [dict get $chains $bterm]

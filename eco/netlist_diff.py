@@ -207,11 +207,24 @@ def main():
     # New registers, registers whose logic reads a new one, and those that the
     # equivalence check found different. Every other register keeps its logic
     # in the database, which the equivalence check of the result confirms.
+    # A new register is clocked by a clock port or by a new clock gate that a
+    # clock port clocks; a new clock gate by a clock port.
     new_registers = sorted(name for name in patched.cells if patched.sequential(name) and name not in base.cells)
-    for name in new_registers:
+    gates = {name for name in new_registers if "lgcp" in patched.cells[name][0]}
+    clock_port = {}
+    gate_of = {}
+    for name in sorted(gates) + [name for name in new_registers if name not in gates]:
         clock = patched.cells[name][1].get("CLK")
-        if patched.ports.get(clock) != "input":
-            sys.exit(f"new register {name} is clocked by {clock}, not by a clock port")
+        source = patched.driver.get(clock)
+        if patched.ports.get(clock) == "input":
+            clock_port[name] = clock
+            gate_of[name] = ""
+        elif name not in gates and source and source[0] == "cell" and source[1] in gates and source[2] == "GCLK":
+            clock_port[name] = clock_port[source[1]]
+            gate_of[name] = source[1]
+        else:
+            sys.exit(f"new register {name} is clocked by {clock}, neither a clock port nor a new clock gate on one")
+    gated_clocks = {patched.cells[name][1]["GCLK"] for name in gates}
     memo = {}
     changed = []
     for key, net in sorted(patched_sinks.items()):
@@ -298,7 +311,7 @@ def main():
         out.write("set eco_registers {\n")
         for name in new_registers:
             master, pins = patched.cells[name]
-            out.write(f"  {{{{{name}}} {master} {{{pins.get('CLK', '')}}}}}\n")
+            out.write(f"  {{{{{name}}} {master} {{{clock_port[name]}}} {{{gate_of[name]}}}}}\n")
         out.write("}\nset eco_cells {\n")
         for name in copied:
             out.write(f"  {{{{{prefix}{name}}} {patched.cells[name][0]}}}\n")
@@ -308,6 +321,8 @@ def main():
             instance = name if name in new_registers else prefix + name
             for pin, net in sorted(pins.items()):
                 if pin in CLOCK_PINS and name in new_registers:
+                    if gate_of[name]:
+                        out.write(f"  {{{{{instance}}} {pin} net {{{prefix}{net}}}}}\n")
                     continue
                 if pin == "RESET_B" and name in new_registers:
                     out.write(f"  {{{{{instance}}} {pin} tie {{}}}}\n")
@@ -342,7 +357,7 @@ def main():
     def netlist_net(name, pin, net):
         if pin == "RESET_B" and name in new_registers:
             return f"{name}_tie"
-        if pin in CLOCK_PINS:
+        if pin in CLOCK_PINS and net not in gated_clocks:
             return net
         return base_net(net)
 
@@ -361,7 +376,7 @@ def main():
         instance = name if name in new_registers else prefix + name
         connections = ", ".join(f".{pin}({identifier(netlist_net(name, pin, net))})" for pin, net in sorted(pins.items()))
         lines.append(f"  {master} {identifier(instance)}({connections});")
-        if name in new_registers:
+        if name in new_registers and "RESET_B" in pins:
             lines.append(f"  sg13g2_tiehi {identifier(name + '_tie')}(.L_HI({identifier(name + '_tie')}));")
     end = text.rindex("endmodule")
     with open(options.netlist, "w") as out:
@@ -391,6 +406,10 @@ def main():
 
     with open(options.summary, "w") as out:
         out.write(f"new registers: {len(new_registers)}\n")
+        out.write(f"  of which clock gates: {len(gates)}\n")
+        for name in new_registers:
+            if gate_of[name]:
+                out.write(f"  {name} behind {gate_of[name]}\n")
         out.write(f"changed register inputs: {len([k for k in changed if k[0] not in new_registers])}\n")
         for name, pin in changed:
             if name not in new_registers:

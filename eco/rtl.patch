@@ -36,7 +36,15 @@
        WORD_CAR1_CFG: local_value = {6'd0, cfg_amp1, 12'd0, cfg_step1};
 --- a/rtl/ceq_error.sv
 +++ b/rtl/ceq_error.sv
-@@ -19,6 +19,7 @@
+@@ -3,6 +3,7 @@
+ ) (
+   input  logic             clk,
+   input  logic             core_reset,
++  input  logic             test_enable,
+ 
+   input  logic             chip_done,
+   input  logic             chip_carrier,
+@@ -19,6 +20,7 @@
  
    output logic [1:0]       chip_write,
    output logic [31:0]      chip_data,
@@ -44,17 +52,25 @@
  
    output logic             load,
    output logic             load_carrier,
-@@ -30,6 +31,9 @@
+@@ -30,6 +32,17 @@
  
    logic [11:0] chip_i;
    logic [11:0] chip_q;
 +  logic        chip_clipped;
 +  logic [1:0]  sat_event;
 +  logic [1:0]  sat_carry;
++  logic [7:0]  sat_low0;
++  logic [7:0]  sat_high0;
++  logic [7:0]  sat_low1;
++  logic [7:0]  sat_high1;
++  logic        sat_clk_low0;
++  logic        sat_clk_high0;
++  logic        sat_clk_low1;
++  logic        sat_clk_high1;
    logic [11:0] reference_i;
    logic [11:0] reference_q;
    logic [10:0] amplitude;
-@@ -55,6 +59,7 @@
+@@ -55,6 +68,7 @@
    // chip, the rounding offset is already in the total
    assign chip_i = saturate_chip($signed(total_i));
    assign chip_q = saturate_chip($signed(total_q));
@@ -62,35 +78,82 @@
  
    // reference from the code bits
    assign amplitude = chip_carrier ? {run_amp1, 1'b0} : {run_amp0, 1'b0};
-@@ -81,6 +86,27 @@
+@@ -81,6 +95,74 @@
      end
    end
  
 +  // Saturation counts per carrier, counted at the chip's write. Each count
 +  // is two bytes, and the carry into the upper byte is registered one edge
 +  // ahead, from the lower byte's next value, which halves the depth of the
-+  // increment.
++  // increment. Each byte has its own clock gate, opened by the core reset
++  // and by a count of its byte (for the upper byte, a count with the carry),
++  // so that the counters load only with a count. A gate clocks eight
++  // registers, within the library's fanout limit.
 +  always_ff @(posedge clk) begin
 +    if (core_reset) begin
 +      sat_event <= '0;
 +      sat_carry <= '0;
-+      sat_count <= '0;
 +    end else begin
 +      sat_event <= {chip_done && chip_carrier && chip_clipped, chip_done && !chip_carrier && chip_clipped};
-+      for (int carrier = 0; carrier < 2; carrier++) begin
-+        sat_carry[carrier] <= (sat_count[16*carrier +: 8] + 8'(sat_event[carrier])) == 8'hff;
-+        if (sat_event[carrier]) begin
-+          sat_count[16*carrier +: 8] <= sat_count[16*carrier +: 8] + 8'd1;
-+          sat_count[16*carrier+8 +: 8] <= sat_count[16*carrier+8 +: 8] + 8'(sat_carry[carrier]);
-+        end
-+      end
++      sat_carry[0] <= (sat_low0 + 8'(sat_event[0])) == 8'hff;
++      sat_carry[1] <= (sat_low1 + 8'(sat_event[1])) == 8'hff;
 +    end
 +  end
++
++  ceq_clock_gate sat_gate_low0 (
++    .clk         (clk),
++    .enable      (core_reset || sat_event[0]),
++    .test_enable (test_enable),
++    .gated_clk   (sat_clk_low0)
++  );
++
++  ceq_clock_gate sat_gate_high0 (
++    .clk         (clk),
++    .enable      (core_reset || (sat_event[0] && sat_carry[0])),
++    .test_enable (test_enable),
++    .gated_clk   (sat_clk_high0)
++  );
++
++  ceq_clock_gate sat_gate_low1 (
++    .clk         (clk),
++    .enable      (core_reset || sat_event[1]),
++    .test_enable (test_enable),
++    .gated_clk   (sat_clk_low1)
++  );
++
++  ceq_clock_gate sat_gate_high1 (
++    .clk         (clk),
++    .enable      (core_reset || (sat_event[1] && sat_carry[1])),
++    .test_enable (test_enable),
++    .gated_clk   (sat_clk_high1)
++  );
++
++  always_ff @(posedge sat_clk_low0) begin
++    if (core_reset) sat_low0 <= '0;
++    else sat_low0 <= sat_low0 + 8'd1;
++  end
++
++  always_ff @(posedge sat_clk_high0) begin
++    if (core_reset) sat_high0 <= '0;
++    else sat_high0 <= sat_high0 + 8'd1;
++  end
++
++  always_ff @(posedge sat_clk_low1) begin
++    if (core_reset) sat_low1 <= '0;
++    else sat_low1 <= sat_low1 + 8'd1;
++  end
++
++  always_ff @(posedge sat_clk_high1) begin
++    if (core_reset) sat_high1 <= '0;
++    else sat_high1 <= sat_high1 + 8'd1;
++  end
++
++  assign sat_count = {sat_high1, sat_low1, sat_high0, sat_low0};
 +
    // Chip, error and broadcast registers load only with a chip, so that the
    // wires to the chip buffers and the lanes' error sets hold between chips.
    always_ff @(posedge clk) begin
-@@ -141,6 +167,10 @@
+@@ -141,6 +223,10 @@
      return value[11:0];
    endfunction
  
@@ -119,7 +182,15 @@
      .req_toggle      (req_toggle),
      .req_write       (req_write),
      .req_target      (req_target),
-@@ -502,6 +504,7 @@
+@@ -489,6 +491,7 @@
+   ) u_error (
+     .clk          (clk),
+     .core_reset   (core_reset[RESET_ERROR]),
++    .test_enable  (scan_en),
+     .chip_done    (chip_done),
+     .chip_carrier (chip_carrier),
+     .total_i      (total_i),
+@@ -502,6 +505,7 @@
      .run_amp1     (run_amp1),
      .chip_write   (chip_write),
      .chip_data    (chip_data),
