@@ -207,23 +207,26 @@ way, at every slew of the tables. For release 1.1 they agree within 1.9 ps,
 once the 23.5 ps (``clk``) and 9.6 ps (``axi_clk``) at the slow corner that
 the report's ``sg13g2_buf_4`` adds at the pin are taken off (I02).
 
-Release 1.2 hangs its 36 new registers on leaves of the ``clk`` tree that had
-room. Few such leaves lie near the error unit, and those taken belong to an
-earlier family of leaves, so the spread of the ``clk`` insertion delay at the
-flops widens. The memory clock pins and ``axi_clk`` are unchanged.
+Release 1.2 hangs its new event and carry registers and its four counter
+clock gates on leaves of the ``clk`` tree that had room. Few such leaves lie
+near the error unit. Those of carrier 1 belong to an earlier family of
+leaves, and the counters behind the gates of carrier 0 come a gate and a
+buffer after a leaf of the later family, so the spread of the ``clk``
+insertion delay at the flops widens both ways. The memory clock pins and
+``axi_clk`` are unchanged.
 
 =========== ====== ============= =============
 Clock       Corner Release 1.1   Release 1.2
 =========== ====== ============= =============
-``clk``     slow   1.738 - 2.057 1.323 - 2.153
-``clk``     fast   0.734 - 0.862 0.544 - 0.874
+``clk``     slow   1.738 - 2.057 1.382 - 2.342
+``clk``     fast   0.734 - 0.862 0.595 - 0.967
 =========== ====== ============= =============
 
 Delays are in ns at the flops' clock pins, minimum to maximum, from the same
-report (E02). The means (1.918 ns slow, 0.804 ns fast) move by 10 ps or
+report (E03). The means (1.913 ns slow, 0.802 ns fast) move by 10 ps or
 less, so the port budgets and the chip's balancing keep their reference. The
 timing models of release 1.2 carry the wider spread in their clock tree
-paths and agree with the flat block within 1.7 ps.
+paths and agree with the flat block within 1.4 ps.
 
 In scan shift both clocks run at 25 MHz, in phase, within the same 0.15 ns
 at the pins.

@@ -170,3 +170,11 @@ eco1-checks: eco1-views
 	DEF=$(ECO1)/final/6_final.def NETLIST=$(ECO1)/synth/ceq_top.v openroad -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: eco1-views eco1-model-insertion eco1-checks
+
+# where the ECO's cells went, for its run record
+$(ECO1)/change.png: $(ECO1)/final/6_final.gds eco/change_picture.py
+	$(PYTHON_EXE) eco/change_picture.py $(BUILD)/final/6_final.def $(ECO1)/final/6_final.def \
+		$(ECO1_ROUTED)/added_cells.txt $(ECO1)/edit/reports/removed_cells.txt $@
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/change.png

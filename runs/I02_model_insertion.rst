@@ -169,13 +169,19 @@ Release 1.2
 
 ``make eco1-model-insertion`` writes the insertion reports of the ECO's
 layout and runs the check on its views (make eco1-views). On the layout of
-commit a15eff7 it passed at both corners: every table value within 0.01 ps
-of the flat block, and the models within 1.7 ps of the report less its
-driver. The new registers sit on an earlier family of ``clk`` leaves, so the
-spread of the flops' insertion widens (slow corner 1.323 to 2.153 ns against
-1.738 to 2.057 ns, report figures), and the models' clock tree paths follow
-it (``clk`` rise at slew 0: minimum 1.270 ns, maximum 2.100 ns). The
-integration notes give both releases.
+commit a15eff7 (E02) it passed at both corners: every table value within
+0.01 ps of the flat block, and the models within 1.7 ps of the report less
+its driver. The new registers sat on an earlier family of ``clk`` leaves,
+so the spread of the flops' insertion widened (slow corner 1.323 to 2.153 ns
+against 1.738 to 2.057 ns, report figures).
+
+On the layout with clock-gated counters (E03, commit ae015fa) it passed again:
+every table value within 0.01 ps, the models within 1.4 ps of the report less
+its driver. The counters behind the gates of carrier 0 come a gate and a
+buffer after a leaf of the later family, so the spread now widens at both
+ends (slow corner 1.382 to 2.342 ns, fast 0.595 to 0.967 ns, report figures),
+and the models' clock tree paths follow it (``clk`` rise at slew 0: minimum
+1.329 ns, maximum 2.289 ns). The integration notes give both releases.
 
 Not checked
 -----------

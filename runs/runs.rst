@@ -332,3 +332,21 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,182,730
+   * - E03 release 1.2, ECO with clock-gated counters
+     - ae015fa
+     - GDS, ECO timing step passes (743 cells added, 313 removed, none of release 1.1 moved)
+     - +0.249 (+0.406 through the change)
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,182,390
+   * - SO13 release 1.2, sign-off without DRC and LVS, figures recorded
+     - ae015fa
+     - sign-off, every check run passes (28), goals 10 of 10 (power 133.83 mW)
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - not run
+     - 2,182,390
