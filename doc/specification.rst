@@ -560,9 +560,10 @@ so the cells that feed each other (a counter's gates, its carry and its event
 register) take one cluster of leaves within 250 um and 50 ps of one
 insertion delay, which keeps their skew small, and are placed beside those
 leaves. A new gate takes its test enable from the scan_en leaf of the first
-register behind it. The tree has a family of leaves near 1.4 ns and one near 2.0 ns at
-the slow corner, and the counters sit on the earlier family, about 300 um
-from the error unit. The paths into and out of them have the slack for that.
+register behind it. The tree has a family of leaves near 1.4 ns and one near
+2.0 ns at the slow corner. The cluster of carrier 1 lies on the earlier
+family, that of carrier 0 on the later one, 300 to 400 um from the error
+unit, and the paths into and out of them have the slack for that.
 
 The changed nets alone are routed again. The die outline, pins, power grid
 and every other cell stay where they are.

@@ -350,3 +350,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - not run
      - 2,182,390
+   * - D03 release 1.2 with clock-gated counters, the kit's extra DRC rules
+     - ae015fa
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,182,390
