@@ -359,3 +359,21 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,182,390
+   * - SO14 releases 1.1 and 1.2, make signoff, clean checkout
+     - 8431ea4, layout of ae015fa
+     - sign-off: ceq_top PASS (30); ceq_top_eco1 PASS (31); every own check passes
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,182,390
+   * - SO15 release 1.2, whole sign-off, release bars
+     - 210e579, layout of ae015fa
+     - sign-off: ceq_top_eco1 SIGNOFF PASS (31, lock compared)
+     - +0.249
+     - 0
+     - +0.063
+     - n/a
+     - 0
+     - 2,182,390

@@ -19,18 +19,16 @@ lanes an area of its own in two rows of eight, with the reduction spine and
 the error unit between the rows, and places one buffer beside every data
 port's pin.
 
-The layout of release 1.2 is that of commit a15eff7. It adds the
-saturation counts (SAT at 0x0018) and the revision in ID, made as an ECO on
-the frozen, routed layout of release 1.1, which remains commit 81c978c and
-signed off (release 1.0 is 9a085f7). `make signoff` in a clean checkout
-rebuilt release 1.1 byte for byte, gave it SIGNOFF PASS again, applied the
-ECO and passed every own check and read-back of both layouts (SO12). The
-sign-off of release 1.2 passes every check but one goal: its power is
-134.12 mW against the 134 mW that it keeps from release 1.1, so **release 1.2
-is not signed off** and the miss stands in `signoff/pending`. SO11 recorded
-its figures in `runs/signoff.csv`. The kit's extra DRC rules, which release
-runs leave out at this size, ran once on each layout (D01, D02). The run
-records are in `runs/`.
+Release 1.2 is commit 210e579, whose layout is that of commit ae015fa. It
+adds the saturation counts (SAT at 0x0018) and the revision in ID, made as an
+ECO on the frozen, routed layout of release 1.1, which remains commit 81c978c
+and signed off (release 1.0 is 9a085f7). `make signoff` in a clean checkout
+rebuilt release 1.1 byte for byte and gave it SIGNOFF PASS again, applied the
+ECO, gave release 1.2 SIGNOFF PASS and passed every own check and read-back
+of both layouts (SO14). The release run of release 1.2 gave SIGNOFF PASS
+(SO15), and SO13 recorded its figures in `runs/signoff.csv`. The kit's extra
+DRC rules, which release runs leave out at this size, ran once on each layout
+(D01, D03). The run records are in `runs/`.
 
 ## Release notes, 1.2
 
@@ -41,20 +39,23 @@ bits [15:8] hold the revision, 1 from this release, so ID reads 0xCE01_0110.
 The interface document gives the count's edge, a read at that edge, each
 reset alone and dropped chips, and says what differs from release 1.1.
 
-The RTL, model, bench and vectors of release 1.1 are unchanged; the change
-is a set of patches in `eco/`, which make applies to a copy. The ECO
-(`make eco1`, run E02) synthesizes the patched RTL with the settings of
+Each byte of a count has a clock gate of its own, so the counters load only
+with a count. The RTL, model, bench and vectors of release 1.1 are unchanged;
+the change is a set of patches in `eco/`, which make applies to a copy. The
+ECO (`make eco1`, run E03) synthesizes the patched RTL with the settings of
 release 1.1, takes the netlist difference that the equivalence check proves
 complete, copies the changed cones into the routed database of release 1.1
-(36 registers, 511 cells), removes the 313 cells that the change leaves dead,
-hangs the new registers on clock-tree leaves with room, puts them on the scan
-chains, and repairs and routes the changed nets alone, in two rounds on an
-extraction that equals sign-off's. No cell of release 1.1 moves or changes
+(36 registers, 4 clock gates, 465 cells), removes the 313 cells that the
+change leaves dead, hangs the new gates and ungated registers on clock-tree
+leaves with room and each gate's byte on a buffer behind it, puts the
+registers on the scan chains, and repairs and routes the changed nets alone,
+in two rounds on an extraction that equals sign-off's. No cell of release 1.1 moves or changes
 size; `signoff/ceq_top_eco1.toml` holds pins, pin order, outline, placement
 and clock tree to release 1.1 and bounds the cells added and removed and the
 nets rerouted. `tools/README.rst` lists the ECO's steps and the tool that runs
-each. The change was reviewed from the specification and the patch alone
-(design review E1 to E14).
+each. The change was reviewed from the specification and the patch alone,
+three times (design review E1 to E20). A first ECO without the clock gates
+(E02) met every target but power, 134.12 mW against 134 mW.
 
 ## Release notes, 1.1
 
@@ -73,64 +74,65 @@ guards.
 
 ## Targets and results
 
-Figures of release 1.2 come from SO12, the clean-checkout `make signoff` of
-a15eff7, with D02 for the kit's extra DRC rules; those of release 1.1 from
+Figures of release 1.2 come from SO14, the clean-checkout `make signoff` of
+8431ea4 (layout of ae015fa), with SO15 for the release run at 210e579 and D03
+for the kit's extra DRC rules; those of release 1.1 from
 SO8 (DRC and LVS from SO10, extra rules from D01), and those of release 1.0
 from SO6.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup slack +0.167 ns | setup slack +0.249 ns | setup slack +0.220 ns (through the change) | SO12 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met in the same analysis | met in the same analysis | SO12 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns (func and shift) | +0.062 ns (func and shift) | SO12 |
-| Scan shift | 25 MHz | met | setup +17.088 ns, hold +0.063 ns | setup +17.025 ns, hold +0.062 ns | SO12 |
-| Power, sustained workload, typical corner | at most 134 mW (project goal, a fifth below 1.0) | 167.8 mW | 133.6 mW | 134.1 mW, **missed by 0.12 mW** (`signoff/pending`) | SO12 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths (specification) | none set (2.12 ns reached) | met; clock tree worst 0.275 ns at the slow corner (register clock pins 0.168 ns) | met; clock tree worst 0.275 ns (register clock pins 0.170 ns) | SO12, own check |
-| Port budgets, drivers, loads, derates | the specification's | pass | sdc, constrained and clocks checks pass | the same | SO12 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's own bar 142,500) | 94,036 synthesized | 96,315 synthesized (91,782 without buffers and ties), 127,983 placed | 96,520 synthesized (92,257 without buffers and ties), 128,497 placed | SO12 |
-| ECO | no cell of release 1.1 moved or resized; pins, outline, placement and clock tree held | | | 0 moved, 0 resized; 827 cells added (bound 1,166), 313 removed (490), 2,400 nets rerouted (4,968); frozen check passes | SO12, E02 |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup slack +0.167 ns | setup slack +0.249 ns | setup slack +0.249 ns (+0.406 ns through the change) | SO14 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met in the same analysis | met in the same analysis | SO14 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns (func and shift) | +0.063 ns (func and shift; +0.120 ns through the change) | SO14 |
+| Scan shift | 25 MHz | met | setup +17.088 ns, hold +0.063 ns | setup +17.014 ns, hold +0.063 ns | SO14, E03 |
+| Power, sustained workload, typical corner | at most 134 mW (project goal, a fifth below 1.0) | 167.8 mW | 133.6 mW | 133.8 mW | SO14 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths (specification) | none set (2.12 ns reached) | met; clock tree worst 0.275 ns at the slow corner (register clock pins 0.168 ns) | met; clock tree worst 0.275 ns (register clock pins 0.232 ns, behind a counter gate) | SO14, own check |
+| Port budgets, drivers, loads, derates | the specification's | pass | sdc, constrained and clocks checks pass | the same | SO14 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's own bar 142,500) | 94,036 synthesized | 96,315 synthesized (91,782 without buffers and ties), 127,983 placed | 96,784 synthesized (92,175 without buffers and ties), 128,413 placed | SO14 |
+| ECO | no cell of release 1.1 moved or resized; pins, outline, placement and clock tree held | | | 0 moved, 0 resized; 743 cells added (bound 1,090), 313 removed (490), 2,229 nets rerouted (4,740); frozen check passes | SO14, E03 |
 | Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area (98.7% or more of its registers) | unchanged | F11 |
-| Outline | 1.6:1, wide east-west; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | SO12 |
+| Outline | 1.6:1, wide east-west; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | SO14 |
 | Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | bench `test=workload` |
 | Error loop | at most 11 cycles | 11 | 11, asserted on every update pass | 11 | bench |
 | Searcher bus latency | exactly 2 | 2 | 2, asserted in every cycle | 2 | bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains of at most 789, all shift through | 22 chains of at most 796, all shift through | own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified, no TopMetal2 shape | the same | SO12, own check |
-| Static IR drop | 3% per rail | 0.26% | 0.14% (1.6 mV) | 0.14% (1.65 mV) | SO12 |
-| Router DRC, antennas, DRC, LVS | clean | clean | clean; the kit's extra rules clean (D01) | clean; the kit's extra rules clean (D02) | SO12, D02 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100% and 99.7%; every drawn mutant killed | 100% and 99.7% with `test=saturation`; every drawn mutant killed | SO12 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | read back | read back; models within 10 ps of the flat block with and without drivers (2.7 ps) | read back; clock tree paths of the models within 1.7 ps of the flat block | SO12, I02 |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains of at most 789, all shift through | 22 chains of at most 800, all shift through | own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified, no TopMetal2 shape | the same | SO14, own check |
+| Static IR drop | 3% per rail | 0.26% | 0.14% (1.6 mV) | 0.14% (1.65 mV) | SO14 |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean; the kit's extra rules clean (D01) | clean; the kit's extra rules clean (D03) | SO14, D03 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100% and 99.7%; every drawn mutant killed | 100% and 99.7% with `test=saturation`; every drawn mutant killed | SO14 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | read back | read back; models within 10 ps of the flat block with and without drivers (2.7 ps) | read back; clock tree paths of the models within 1.4 ps of the flat block | SO14, I02 |
 
 ## Closed, open and not checked
 
 Closed in release 1.2: the saturation counts and the revision, specified,
-patched, reviewed (E1 to E14) and tested by the patched bench; the ECO on the
-frozen layout, in make and CI, with no cell of release 1.1 moved; the views
+patched, reviewed (E1 to E20) and tested by the patched bench; the ECO on the
+frozen layout, in make and CI, with no cell of release 1.1 moved; the power
+goal, met with a clock gate for each counter byte (133.8 mW, E03); the views
 of release 1.2 with their read-backs; the comparison of the timing models'
 clock tree paths with the flat block, for both releases (I02); and the kit's
-extra DRC rules on both layouts (D01, D02).
+extra DRC rules on both layouts (D01, D03). `signoff/pending` lists nothing.
 
 Open points and known weaknesses:
 
-- **Release 1.2 is not signed off.** Its power is 134.12 mW against the goal
-  of 134 mW that it keeps from release 1.1: the 36 new registers run on the
-  ungated core clock and load 19 clock leaves (SO12). The miss stands in
-  `signoff/pending`; a clock gate in front of the counters, which load only
-  with a count, is the next attempt. Every other check of `ceq_top_eco1`
-  passes (SO12, SO11), and release 1.1 remains signed off (SO12).
-- The new registers sit on the earlier of the two families of `clk` leaves,
-  the only ones with room near the error unit, so the spread of the clock
-  insertion at the flops widens (1.323 to 2.153 ns at the slow corner, from
-  1.738 to 2.057 ns) and the timing models carry it. The means move by 10 ps
-  or less.
+- Release 1.2 meets the power goal by 0.17 mW only, and release 1.1 by
+  0.42 mW.
+- The counters of carrier 1 hang on the earlier of the two families of
+  `clk` leaves, and those of carrier 0 come a gate and a buffer after a leaf
+  of the later one, so the spread of the clock insertion at the flops widens
+  at both ends (1.382 to 2.342 ns at the slow corner, from 1.738 to
+  2.057 ns), and the timing models carry it. The means move by 10 ps or
+  less.
+- Free sites beside the error unit lie in narrow gaps, so the legalizer put
+  new cells up to 199 um from their targets; the counter bytes' clock pins
+  reach 0.232 ns of slew against the 0.3 ns limit.
 - The netlist difference is proved complete on the synthesized netlists; the
   routed result is proved equal to the patched RTL afterwards (CI, views,
   sign-off).
 - Counter bits 13 to 15 of SAT are reached by no bench run (2^13 clipped
   chips would take far over the run budget), so the wrap at 2^16 is covered
   only by the reviews' own simulations.
-- The power goal of release 1.1 was met by 0.4 mW only, and the lane areas
-  cost about 5 mW against interleaved lanes (F11).
+- The lane areas cost about 5 mW against interleaved lanes (F11).
 - The coefficient read-back is a timing exception (a path of two cycles from
   `request_index` to `cf_rdata`). An assertion guards it.
 - A mutant that forces a stage clock gate's enable on only costs power, so no
@@ -141,7 +143,11 @@ Open points and known weaknesses:
 Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
 covers it), the inside of the kit's SRAM macros, and glitch power. Both
 configurations leave the kit's extra DRC rules out of `make signoff`, as a
-release run does; they ran on each layout on their own (D01, D02).
+release run does; they ran on each layout on their own (D01, D03). No bench
+run simulates the layout with its delays, so the reset and scan hold of the
+gated counters (design review E15, E16) rest on the timing checks. The own
+exceptions check, the random-start runs and the accumulator proof run on
+release 1.1 alone.
 
 ## Using the repository
 
