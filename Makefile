@@ -179,10 +179,12 @@ clean-layout:
 test:
 	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
-ci: test ci-flow check-floorplan check-floorplan-bad-input early
+ci: test ci-flow check-floorplan check-floorplan-bad-input early eco2-ci
 
 include scripts/checks.mk
 include formal/formal.mk
 include flow/views.mk
 include scripts/reports.mk
 include scripts/model_insertion.mk
+include scripts/masks.mk
+include eco/eco2/eco2.mk

@@ -164,7 +164,8 @@ $(READBACK)/spares.txt: $(READBACK)/sums/spares.sha256
 	grep -q '^spare map read-back: passed' $(READBACK)/logs/spares.log
 	cp $(READBACK)/logs/spares.log $@
 
-# a spare map with one cell moved by a site, and one with an input tied the other way
+# a spare map with one cell moved by a site, one with an input tied the other
+# way, and one with a free cell marked as used
 spare_map_readback = MAP=$(1) DEF=$(VIEWS)/ceq_top.def openroad -no_splash -exit flow/views_spares_readback.tcl > $(2) 2>&1
 
 .PHONY: views-bad-spare-map
@@ -172,13 +173,17 @@ views-bad-spare-map: $(VIEWS)/ceq_top_spares.tsv $(VIEWS)/ceq_top.def
 	@mkdir -p $(READBACK)/bad
 	awk -F '\t' -v OFS='\t' '$$1 == "spare_error0_nand0" { $$4 = sprintf("%.3f", $$4 + 0.48) } 1' $< > $(READBACK)/bad/spare_moved.tsv
 	sed -E '/^spare_error0_nand0\t/ s/A=low/A=high/' $< > $(READBACK)/bad/spare_tie.tsv
+	awk -F '\t' -v OFS='\t' '$$1 == "spare_error0_nand0" { $$9 = "used" } 1' $< > $(READBACK)/bad/spare_use.tsv
 	! cmp -s $< $(READBACK)/bad/spare_moved.tsv
 	! cmp -s $< $(READBACK)/bad/spare_tie.tsv
+	! cmp -s $< $(READBACK)/bad/spare_use.tsv
 	! $(call spare_map_readback,$(READBACK)/bad/spare_moved.tsv,$(READBACK)/bad/spare_moved.log)
 	grep -q '^FAIL spare_error0_nand0 .*wrong place' $(READBACK)/bad/spare_moved.log
 	! $(call spare_map_readback,$(READBACK)/bad/spare_tie.tsv,$(READBACK)/bad/spare_tie.log)
 	grep -q '^FAIL spare_error0_nand0 has the inputs' $(READBACK)/bad/spare_tie.log
-	@echo "views-bad-spare-map: the read-back failed on both bad maps"
+	! $(call spare_map_readback,$(READBACK)/bad/spare_use.tsv,$(READBACK)/bad/spare_use.log)
+	grep -q '^FAIL spare_error0_nand0 is used in the map, free in the layout' $(READBACK)/bad/spare_use.log
+	@echo "views-bad-spare-map: the read-back failed on all three bad maps"
 
 # bad inputs, on each of which one read-back must fail
 .PHONY: views-bad-inputs
@@ -189,8 +194,9 @@ views-bad-inputs: views-bad-spare-map $(VIEWS)/ceq_top.lef $(VIEWS)/ceq_top.v $(
 		SDC=$(VIEWS)/work/model_func.sdc SCAN_EN_FREE=1 LIBERTY=$(READBACK)/bad/two_corners_fast.lib \
 		$(ROUTER) -threads 4 -exit scripts/views_bad_model.tcl
 
-# Sign-off: the views, the sign-off command and the project's own checks run,
-# each even where an earlier one failed. make -n runs every line that calls
+# Sign-off of release 2.0 and then of release 2.1 on it: the views, the
+# sign-off command and the project's own checks run, each even where an earlier
+# one failed. make -n runs every line that calls
 # make, so the sign-off command stands on a line of its own.
 SIGNOFF_FAILURES := $(BUILD)/signoff_target/failures
 
@@ -201,5 +207,10 @@ signoff: final
 	signoff run signoff/ceq_top.toml -j 8 || echo "signoff run ceq_top" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory report-insertion check-model-insertion || echo "model insertion" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory check-release-2.0 eco2 || echo "release 2.1 layout" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory eco2-views || echo "release 2.1 views" >> $(SIGNOFF_FAILURES)
+	signoff run signoff/ceq_top_eco2.toml -j 8 || echo "signoff run ceq_top_eco2" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory -k eco2-checks || echo "release 2.1 checks" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory eco2-model-insertion || echo "release 2.1 model insertion" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "make signoff: passed"

@@ -68,8 +68,25 @@ proc connection {iterm} {
   return net:[$net getName]
 }
 
+# A spare is in use once a metal-only change has connected it: an input off its
+# tie, or an output on a net of the design. Scan, clock and reset pins and the
+# cluster's own enable are part of every spare.
+proc use {cluster inputs output} {
+  foreach input $inputs {
+    lassign [split $input =] pin connection
+    if {$pin in {SCD SCE CLK RESET_B}} continue
+    if {$connection ni [list low high open net:spare_${cluster}_enable]} {
+      return used
+    }
+  }
+  if {$output ne "-" && ![regexp {=(open|net:spare_)} $output]} {
+    return used
+  }
+  return free
+}
+
 set stream [open $::env(OUTPUT) w]
-puts $stream [join {name cell cluster x_um y_um orientation inputs output slack_100um_ns slack_300um_ns} \t]
+puts $stream [join {name cell cluster x_um y_um orientation inputs output use slack_100um_ns slack_300um_ns} \t]
 set rows 0
 foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$inst getName] $inst }]] {
   lassign $inst name inst
@@ -91,7 +108,7 @@ foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] { list [$i
   set orient [dict get {R0 N MX FS R180 S MY FN R90 W MXR90 FW R270 E MYR90 FE} [$inst getOrient]]
   lassign [centre [$inst getBBox]] cx cy
   puts $stream [join [list $name [[$inst getMaster] getName] $cluster [format %.3f [expr {$x / double($units)}]] \
-    [format %.3f [expr {$y / double($units)}]] $orient [expr {$inputs eq "" ? "-" : [join [lsort $inputs] " "]}] $output \
+    [format %.3f [expr {$y / double($units)}]] $orient [expr {$inputs eq "" ? "-" : [join [lsort $inputs] " "]}] $output [use $cluster $inputs $output] \
     [worst_near $ends $bin $cx $cy [expr {100 * $units}]] [worst_near $ends $bin $cx $cy [expr {300 * $units}]]] \t]
   incr rows
 }

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # the map
-set header {name cell cluster x_um y_um orientation inputs output slack_100um_ns slack_300um_ns}
+set header {name cell cluster x_um y_um orientation inputs output use slack_100um_ns slack_300um_ns}
 set stream [open $::env(MAP)]
 set lines [split [string trimright [read $stream] \n] \n]
 close $stream
@@ -52,6 +52,23 @@ proc connection {iterm} {
   return net:[$net getName]
 }
 
+# A spare is in use once a metal-only change has connected it: an input off its
+# tie, or an output on a net of the design. Scan, clock and reset pins and the
+# cluster's own enable are part of every spare.
+proc use {cluster inputs output} {
+  foreach input $inputs {
+    lassign [split $input =] pin connection
+    if {$pin in {SCD SCE CLK RESET_B}} continue
+    if {$connection ni [list low high open net:spare_${cluster}_enable]} {
+      return used
+    }
+  }
+  if {$output ne "-" && ![regexp {=(open|net:spare_)} $output]} {
+    return used
+  }
+  return free
+}
+
 set found 0
 set clusters {}
 set flops 0
@@ -65,7 +82,7 @@ foreach inst [$block getInsts] {
     fail "$name is missing from the map"
     continue
   }
-  lassign [dict get $rows $name] - cell map_cluster x y orientation inputs output near far
+  lassign [dict get $rows $name] - cell map_cluster x y orientation inputs output map_use near far
   dict unset rows $name
   set layout_inputs {}
   set layout_output -
@@ -97,6 +114,9 @@ foreach inst [$block getInsts] {
   }
   if {$output ne $layout_output} {
     fail "$name has the output $output in the map, $layout_output in the layout"
+  }
+  if {$map_use ne [use $cluster $layout_inputs $layout_output]} {
+    fail "$name is $map_use in the map, [use $cluster $layout_inputs $layout_output] in the layout"
   }
   foreach value [list $near $far] {
     if {$value ne "none" && ![string is double -strict $value]} {

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: check_random_start.sh WORK SIMULATE SEEDS RTL_FILE...
 # SIMULATE runs the file list WORK/files.f with the bench's top from the random
-# start that $seed draws. Each bench run's plusargs are added behind it.
+# start that $seed draws. Each bench run's plusargs are added behind it. The
+# bench is design.json's, or RANDOM_START_DESIGN's for a patched copy.
 set -euo pipefail
 
 work=$1
@@ -35,7 +36,7 @@ models=(
 # bench files, runs and the first clock's period, as sign-off takes them
 rm -rf "$work"
 mkdir -p "$work"
-python3 - "$root/design.json" "$work" <<'EOF' || fail "design.json has no bench to run"
+python3 - "${RANDOM_START_DESIGN:-$root/design.json}" "$work" <<'EOF' || fail "design.json has no bench to run"
 import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]

@@ -27,7 +27,7 @@ reason = "the path message's reserved bits and the byte-address bits of AXI4-Lit
 
 # The kit's extra DRC rules take about 55 minutes at this size, and a release
 # run leaves them out, so make signoff leaves them out too. They run in a
-# sign-off run of their own on each layout (runs D01 and D02).
+# sign-off run of their own on each layout (run D04 for release 2.0).
 [decks]
 extra_rules = false
 
