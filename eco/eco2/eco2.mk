@@ -210,7 +210,7 @@ eco2-bad-inputs: $(ECO2_FINAL)/6_final.gds
 	grep -q 'runs above Metal4 and would lose that wire' $(ECO2_BAD)/route.log
 	python3 eco/eco2/bad_wire.py $(ECO2_FINAL)/6_final.def eco2_clip0_event $(ECO2_BAD)/short.def
 	mkdir -p $(ECO2_BAD)/short
-	DEF=$(ECO2_BAD)/short.def OUTPUT=$(ECO2_BAD)/short/short.odb NETLIST=$(ECO2_BAD)/short/short.v REPORTS_DIR=$(ECO2_BAD)/short \
+	! DEF=$(ECO2_BAD)/short.def OUTPUT=$(ECO2_BAD)/short/short.odb NETLIST=$(ECO2_BAD)/short/short.v REPORTS_DIR=$(ECO2_BAD)/short \
 		$(ROUTER) -threads 8 -exit eco/eco2/final.tcl > $(ECO2_BAD)/short/final.log 2>&1
-	test -s $(ECO2_BAD)/short/eco_drc.rpt
+	grep -q 'final: [0-9]* rule violations' $(ECO2_BAD)/short/final.log
 	@echo "eco2-bad-inputs: the checks failed on all four bad inputs"

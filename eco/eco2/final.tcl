@@ -7,9 +7,24 @@ read_lef $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_def $::env(DEF)
 write_db $::env(OUTPUT)
 
-# the router's rule check over the whole routed layout
+# the router's rule check over the whole routed layout, every net routed and
+# no antenna violation
 set_routing_layers -signal Metal2-Metal5
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set stream [open $::env(REPORTS_DIR)/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+set failures {}
+if {$violations > 0} {
+  lappend failures "$violations rule violations"
+}
+if {![design_is_routed -verbose]} {
+  lappend failures "unrouted nets"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]
+if {$antennas > 0} {
+  lappend failures "$antennas antenna violations"
+}
 
 # the netlist without fill and diode cells, as the flow writes it
 set physical {}
@@ -21,3 +36,8 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(NETLIST)
+
+if {$failures ne ""} {
+  error "final: [join $failures {, }]"
+}
+puts "final: no rule violation, every net routed, no antenna violation"

@@ -59,5 +59,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
   -droute_end_iter 64 -verbose 1
+set stream [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$violations > 0} {
+  error "route: $violations rule violations left on the changed nets"
+}
 
 write_def $::env(OUTPUT)

@@ -52,18 +52,8 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 
-set pending {}
-if {[file exists $root/signoff/pending]} {
-  set stream [open $root/signoff/pending]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^ceq_top_eco2:slack:(\S+)} $line -> item]} {
-      lappend pending $item
-    }
-  }
-  close $stream
-}
-
-# worst setup and hold of every scene
+# Worst setup and hold of every scene. The change is held to the base's
+# margins with nothing pending, so any negative slack fails.
 set figures [open $reports/figures.txt w]
 foreach scene $scenes {
   foreach {check delay} {setup max hold min} {
@@ -74,8 +64,8 @@ foreach scene $scenes {
     set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
     puts $figures [format "%s %s worst slack %.3f ns" $scene $check $worst]
     puts [format "%s %s worst slack %.3f ns" $scene $check $worst]
-    if {$worst < 0 && [lsearch -glob $pending "$check/*/[lindex [split $scene _] 1]*"] < 0} {
-      fail [format "%s slack %.3f ns in %s, not listed in signoff/pending" $check $worst $scene]
+    if {$worst < 0} {
+      fail [format "%s slack %.3f ns in %s" $check $worst $scene]
     }
   }
 }
@@ -113,7 +103,11 @@ set changes [open $::env(CHANGES)]
 foreach line [split [string trim [read $changes]] \n] {
   set name [lindex [split $line \t] 0]
   set net [get_nets -quiet $name]
-  if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
+  if {$net eq ""} {
+    fail "changed net $name is not in the netlist"
+    continue
+  }
+  if {[get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} continue
   set row [list $name]
   set endpoint ""
   foreach {scene delay} {func_slow max func_slow min func_fast min} {
