@@ -15,3 +15,19 @@ ceq_top,setup_slack_ns,0.212203
 ceq_top,synth_cells,96368
 ceq_top,timed_endpoints,70430
 ceq_top,wire_length_um,9.93554e+06
+ceq_top_eco2,bench_cycles_per_chip,34
+ceq_top_eco2,bench_workload_end_ns,237495
+ceq_top_eco2,bench_workload_start_ns,28895
+ceq_top_eco2,cell_area_um2,2.16374e+06
+ceq_top_eco2,core_area_um2,3.88941e+06
+ceq_top_eco2,die_area_um2,3.98712e+06
+ceq_top_eco2,excepted_endpoints,64
+ceq_top_eco2,exceptions,4
+ceq_top_eco2,hold_slack_ns,0.040029
+ceq_top_eco2,multicycles,3
+ceq_top_eco2,period_ns,6.4516
+ceq_top_eco2,power_mw,131.482
+ceq_top_eco2,setup_slack_ns,0.212499
+ceq_top_eco2,synth_cells,96623
+ceq_top_eco2,timed_endpoints,70434
+ceq_top_eco2,wire_length_um,9.94003e+06
