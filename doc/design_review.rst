@@ -659,3 +659,148 @@ sees the gated clock as a constant in function mode and reports the 216 spare
 flops as unclocked, which sign-off's constraint check fails. Each gate is
 therefore enabled by its cluster's first spare flop, whose data input is tied
 low, so the gate passes one edge at most after power-up and then stays closed.
+
+Release 2.1, the first metal-only fix, tried these rows on the layout of
+release 2.0 (run E06, signed off in SO19):
+
+* S4 and S13. The fix read the slack of the endpoints it cuts from the timing
+  of the changed layout, not from the map: the read data registers
+  ``s_axi_rdata`` [3] and [4] keep 2.011 and 2.103 ns of setup slack, and the
+  worst setup slack of the block stays at +0.213 ns (+0.212 ns in release
+  2.0). The legs of the fix lie in the core registers, the tap allocator, the
+  error unit and the AXI registers, which keep 0.52 ns or more, so the open
+  part of S4 (core registers' read data, reduction and lanes) was not tried.
+* S5 and S18. The two long event legs end on their clusters' diodes. No layer
+  jump was needed, and the router's and sign-off's antenna checks find no
+  violation.
+* S7. Each sticky register has its reset in its data input (an ``and2`` or a
+  ``mux2`` with the active-low reset) and in its gate's enable, with RESET_B
+  left on its tie.
+* S9. The two bits load on two conditions and take two clusters, ``core0`` and
+  ``allocator1``.
+* S14. The metal-only flow exists: the router routes the 49 changed nets on
+  Metal2 to Metal4 around every other wire, held, and Via4, Metal5, TopVia1
+  and TopMetal1 are unchanged (sign-off's frozen check).
+* S16. Both event legs (1,122 and 1,276 um) and the read leg of
+  ``allocator1`` (399 um) are driven by a cluster's ``sg13g2_buf_8``.
+* S20 and S21. The revision was moved on the nets, the tie cells and the used
+  spares keep their names, and sign-off's equivalence with the patched RTL
+  passes with the registers paired by their function.
+
+The estimate behind S7 to S21 that a sticky bit fits one cluster was wrong:
+a bit that is read needs a term in the read data logic, in a ``registers``
+cluster (M2 below), and two bits that load on two conditions need two
+clusters.
+
+Review of the release 2.1 plan and fix
+--------------------------------------
+
+The plan of release 2.1 was reviewed before the fix with two serious faults,
+M1 and M2, which changed the plan. After the fix was made, one reviewer was
+given the specification's change, the netlist difference between releases 2.0
+and 2.1 and the stage's scripts, and nothing else. The reviewer evaluated the
+edited cells as Boolean functions over every combination of state, event,
+reset, clear and write data (128 cases for each sticky bit and 2,048 for each
+read data bit) and found no case where the edited netlist differs from the
+specification. The reviewer made no layout or timing run, so the figures of
+N1 and N2 were estimates; the measured ones are in the cover column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - The router's stock ECO route destroys the whole wire of every net
+       whose pins change and moves neighbours and clock trunks, which would
+       change Metal5 and Via4 where a tapped net runs on them and could spend
+       the 0.040 ns of fast-corner hold.
+     - serious
+     - Only the changed nets are routed, on Metal2 to Metal4, with every
+       other net held as a special net; changed nets keep their wire, lose
+       the pieces to pins they lost and gain branches; a changed net with wire
+       above Metal4 stops the stage.
+     - Sign-off's frozen check (base layers, clock tree, Via4, Metal5,
+       TopVia1, TopMetal1) and the nets-rerouted goal of 49 (SO19); hold
+       +0.040 ns at the fast corner (SO19); the stage fails on a Metal5 net
+       (bad input, E06).
+   * - M2
+     - STATUS [7:3] were constant in release 2.0, so synthesis removed them
+       from the read logic; registers on the core side alone would always read
+       0, and a term without the read select and strobe would show in a read
+       of ID.
+     - serious
+     - A term gated by the STATUS read select and by neither a core access
+       nor the AXI reset enters the next value of ``s_axi_rdata`` [3] and [4],
+       in the ``registers0`` cluster.
+     - Bench run ``test=clip`` reads STATUS, ID and every other register with
+       both bits set, on the patched RTL and on the netlist of release 2.1
+       (SO19 bench and gate simulation); equivalence with the patched RTL.
+   * - N1
+     - The reset and request-data taps load small inverters that timing
+       repair inserted, which could cost the existing reset endpoints 0.35 to
+       0.45 ns at the slow corner.
+     - moderate
+     - None needed: timed after the route on sign-off's extraction.
+     - Paths through the tapped nets keep 0.558 ns or more of setup slack
+       (E06); the block's worst setup slack is +0.213 ns (SO19).
+   * - N2
+     - The 399 um read leg of ``allocator1`` and the 212 um branch of the
+       ``core0`` register's output have no diode and could exceed the
+       antenna ratio.
+     - moderate
+     - None needed after measurement; the two diodes of ``registers0``
+       stay free for a later fix.
+     - The router's antenna check of the final layout and sign-off's antenna
+       check find no violation (E06, SO19). The kit's stricter antenna deck
+       was not run.
+   * - N3
+     - The stage's timing excused a negative slack of a corner wherever any
+       path of that check stood in ``signoff/pending``.
+     - moderate
+     - The stage's timing fails on any negative slack.
+     - E06; the stage's fanout check failed once on an earlier read-side
+       design that put nine loads on one net.
+   * - N4
+     - At 16 lanes ID [4] reads 1, so the bench cannot see CLIP1 leak into a
+       read of ID, nor a leak into reads of unmapped addresses.
+     - minor
+     - None in the bench.
+     - Equivalence of the netlist with the patched RTL, before the route and
+       at sign-off (E06, SO19). Open for the bench.
+   * - N5
+     - The specification put CLIP1 in a core cluster and described the data
+       input other than as built.
+     - minor
+     - Corrected: ``allocator1``, and the data input is the event AND the
+       active-low reset.
+     - Specification, "Release 2.1".
+   * - N6
+     - The route and final steps wrote their rule reports but failed on
+       nothing, and the splice compares pin lists only.
+     - minor
+     - The route fails on a violation left on a changed net, the final step
+       on a rule violation, an unrouted net or an antenna violation.
+     - Bad input with a wire copied onto another net's track: ``final: 2
+       rule violations`` (E06).
+   * - N7
+     - The fix finds the tapped nets by assumed structures (inversions on the
+       busy-or-reset path, the clear data bits, a full STATUS decode).
+     - minor
+     - Each query must find exactly one net or the fix stops.
+     - Equivalence of the edited netlist with the patched RTL before any
+       layout work (E06).
+   * - N8
+     - The stage's timing skipped a changed net that it could not find.
+     - minor
+     - It fails on such a net.
+     - E06.
+
+Two weaknesses were noted for the next metal-only release: the revision ties
+now hold one tie-high cell, so a revision that needs two high bits takes a
+spare cluster's tie-high net, and the busy-or-reset net of the read data
+logic is at the library's fanout limit of 8.

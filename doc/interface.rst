@@ -260,7 +260,7 @@ Registers
 ========================= ========= ====== ===================================
 Address                   Name      Access Reset value
 ========================= ========= ====== ===================================
-0x0000                    ID        RO     0xCE01_01\ *LANES*
+0x0000                    ID        RO     0xCE01_02\ *LANES*
 0x0004                    CTRL      RW     0
 0x0008                    STATUS    mixed  0
 0x000C                    CHIPS     RO     0
@@ -287,13 +287,17 @@ for the core.
 Register         Bits       Field
 ================ ========== ================================================
 ID               [7:0]      LANES
-ID               [15:8]     Revision, 1 in release 2.0 (see "Release history")
+ID               [15:8]     Revision, 2 in release 2.1 (see "Release history")
 ID               [31:16]    0xCE01
 CTRL             [0]        ADAPT0, carrier 0 coefficient updates enabled
 CTRL             [1]        ADAPT1, carrier 1 coefficient updates enabled
 STATUS           [0]        OVERRUN, sticky, write 1 to clear
 STATUS           [1]        PS_CLAMP, sticky, write 1 to clear
 STATUS           [2]        FE_OVERFLOW, sticky, write 1 to clear
+STATUS           [3]        CLIP0, sticky, write 1 to clear: a carrier 0
+                            chip clipped (see "Clip status")
+STATUS           [4]        CLIP1, sticky, write 1 to clear: a carrier 1
+                            chip clipped (see "Clip status")
 STATUS           [8]        READY, read-only: core out of reset and clear done
 CHIPS            [31:0]     Processed chips since the core reset, wrapping
 DROPS            [15:0]     Dropped chips since the core reset, wrapping
@@ -336,6 +340,29 @@ schedule that starts after the delay line has been cleared.
 ``s_axi_aresetn`` alone leaves both counts as they are, and counting goes on.
 With both resets the counts are cleared as by ``rst_n`` alone.
 
+Clip status
+~~~~~~~~~~~
+
+CLIP<c> is STATUS [3] for carrier 0 and STATUS [4] for carrier 1. It is set
+by every chip that SAT<c> counts, at the edge of the count (see "Saturation
+counts"), and stays set until it is cleared, so software can tell that a
+chip of carrier c was clipped since the last clear without reading SAT<c>
+twice.
+
+A write of STATUS with a 1 in bit 3 or 4 clears that bit, and a 0 leaves it.
+Bits 0 to 4 are cleared in the same way, each on its own. The write waits for
+the core, which clears the bits at the ``clk`` edge two ``clk`` cycles before
+the edge at which ``s_axi_bvalid`` rises. A chip of carrier c counted at that
+edge leaves CLIP<c> set. A read of STATUS takes the bits as they stand just
+before the ``axi_clk`` edge at which ``s_axi_rvalid`` rises, so a bit set at
+that edge is seen by the next read, as a count is for SAT.
+
+``rst_n`` alone clears both bits: they read 0 from edge E0 + 2 (see
+"Resets") and stay 0 while the reset lasts, since no chip is counted then.
+``s_axi_aresetn`` alone leaves both bits as they are, and clipped chips go on
+setting them. A STATUS write whose request the core has not yet seen is not
+performed. With both resets the bits are cleared as by ``rst_n`` alone.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -356,8 +383,17 @@ an update of the same entry        written value, or with the written value
 AXI read of COEF against an update The value before or after the update.
 Despreader read against a chip     The new chip (see "Despreader read ports").
 write to the same entry
-STATUS write 1 to clear against    The event wins: the bit stays set.
-the event that sets the bit
+STATUS write 1 to clear against    The event wins: the bit stays set. For
+the event that sets the bit        CLIP<c> the chip is counted in SAT<c> too.
+AXI read of STATUS against an      The value before the event. The next read
+event at the edge at which         shows the bit set.
+``s_axi_rvalid`` rises
+AXI read of STATUS and a STATUS    The write is performed first, so the read
+write, both held and neither       returns STATUS after the clear, with every
+performed                          event since.
+AXI read and STATUS write, both    The event wins, and the read shows the bit
+held, against an event at the      set.
+edge of the clear
 AXI read of SAT against a count    The value before the count. The read takes
 made at the edge at which          the count as it stood just before that
 ``s_axi_rvalid`` rises             edge, and the next read includes the count.
@@ -372,9 +408,10 @@ Release history
 ---------------
 
 The ports, the timing at the ports, the chips and the coefficients are the
-same in every release. The register map changed once, in release 1.2, which
-added SAT. ID [15:8] holds the revision, so that software can tell the
-releases apart.
+same in every release. The register map changed twice: release 1.2 added SAT,
+and release 2.1 added CLIP0 and CLIP1 to STATUS. ID [15:8] holds the
+revision, so that software can tell the releases apart. This document
+describes release 2.1.
 
 ======= ======== ==============================================================
 Release Revision Change at the ports and registers
@@ -387,9 +424,42 @@ Release Revision Change at the ports and registers
 2.0     1        None. Release 2.0 is a new base layout of the function of
                  release 1.2 and keeps its register map, so the revision stays
                  1.
+2.1     2        STATUS [3] CLIP0 and STATUS [4] CLIP1 are new. In releases 1.0
+                 to 2.0 these bits read 0 and a write of 1 to them had no
+                 effect. Release 2.1 is made in the metal layers of release 2.0
+                 alone.
 ======= ======== ==============================================================
 
-ID reads 0xCE01_00\ *LANES* at revision 0 and 0xCE01_01\ *LANES* at revision
-1, so release 2.0 reads 0xCE01_0110 at 16 lanes, as release 1.2 does. A later
-release that changes the metal layers of release 2.0 alone (a metal-only
-release) raises the revision.
+ID reads 0xCE01_00\ *LANES* at revision 0, 0xCE01_01\ *LANES* at revision 1
+and 0xCE01_02\ *LANES* at revision 2, so release 2.0 reads 0xCE01_0110 at 16
+lanes, as release 1.2 does, and release 2.1 reads 0xCE01_0210. Every release
+that changes the metal layers of release 2.0 alone (a metal-only release)
+raises the revision.
+
+Masks of a metal-only release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only release keeps every cell of release 2.0 with its master, place
+and orientation, and changes only masks among Metal1 to Metal4 and Via1 to
+Via3. The die outline, the pins and their order, and the abstract (LEF) stay
+those of release 2.0, so the chip's floorplan and its routing over the block
+need no change.
+
+========================== =============== ======================
+Masks                      GDS layers      Metal-only release
+========================== =============== ======================
+Front-end layers and Cont                  kept
+Metal1 to Metal4           8, 10, 30, 50   may change
+Via1 to Via3               19, 29, 49      may change
+Via4 and TopVia1           66, 125         kept
+Metal5 and TopMetal1       67, 126         kept
+TopVia2 and TopMetal2      133, 134        not drawn by the block
+========================== =============== ======================
+
+The signal pins on Metal2 and Metal3 keep their shapes, and the supply pins
+on TopMetal1 stay as they are. The chip draws the metal fill over the block,
+so its fill on the changed masks must be drawn again against the new wires.
+The masks that release 2.1 changes, from a layer-by-layer comparison of its
+GDS with that of release 2.0, are Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 (run E06). Metal1 and every other layer are unchanged, and so is every
+cell instance; the list is a hand-off view, ``ceq_top_masks.txt``.

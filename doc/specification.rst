@@ -260,8 +260,8 @@ holds the request's kind, index and data in registers and flips a request
 toggle; the core detects the change, performs the request and flips an
 acknowledge toggle, with read data, which the AXI side detects. Since the two
 clocks keep a fixed phase, every crossing is a timed single-cycle path and no
-synchronizer is used. Single-cycle core events (overrun, clamp, overflow) are
-kept as sticky levels.
+synchronizer is used. Single-cycle core events (overrun, clamp, overflow and,
+from release 2.1, clip) are kept as sticky levels.
 
 The saturation counts (SAT) are two 16-bit counters beside the error unit at
 the array centre, reset by the error unit's core reset. Each counter is kept
@@ -278,6 +278,40 @@ unit's core reset and by a count of that byte (for the upper byte, a count
 with the carry set), so the counters load only with a count. A gate clocks
 eight registers, within the fanout limit of 8. The event and carry registers
 run on the core clock without a gate, so the counts take 36 registers in all.
+
+STATUS holds the sticky event bits and READY in the core registers
+(``ceq_core_regs``). Each bit is set by a single-cycle event of the unit
+that the table names:
+
+===== ============= ============================================ ==================
+Bit   Name          Set by                                       Event from
+===== ============= ============================================ ==================
+0     OVERRUN       a chip strobe dropped as an overrun          ``ceq_sched``
+1     PS_CLAMP      a path delay clamped to 32 or 447            ``ceq_tap_alloc``
+2     FE_OVERFLOW   words lost from the writer's word queue      ``ceq_writer``
+3     CLIP0         a chip of carrier 0 clipped by sat12         ``ceq_error``
+4     CLIP1         a chip of carrier 1 clipped by sat12         ``ceq_error``
+8     READY         core out of reset and delay-line clear done  ``ceq_writer``
+===== ============= ============================================ ==================
+
+CLIP0 and CLIP1 are new in release 2.1. Bits 0 to 4 are sticky. The next
+value of each is its event OR the bit as it stands, and the bit is kept unless
+the core performs a STATUS write with a 1 in its place in that cycle. An event
+therefore wins over a clear in the same cycle, and a clear of one bit leaves
+the others. READY follows the writer at every edge and ignores writes. The
+core reset clears every bit at the second edge after ``rst_n`` is sampled low,
+like every core register (section "Reset distribution"), and the register
+reset leaves them.
+
+CLIP0 and CLIP1 take the error unit's saturation events, the registered notes
+that SAT0 and SAT1 count, so a bit is set at the edge of the count (edge 9
+after the carrier's last filter read), once for a chip whose I and Q were both
+clipped. A chip clipped in the cycle of a clear leaves the bit set and is
+counted. STATUS is read like SAT, as a timed path of one core cycle into the
+read data register, so a bit set at the edge that loads the read data is seen
+by the next read. A read held together with a STATUS write returns the value
+after the clear, because the AXI side performs the write first. The interface
+document gives these outcomes at the ports (section "Clip status").
 
 ID is a constant. Its revision field [15:8] comes from ``ceq_revision``,
 which drives each bit from a tie cell of its own (``sg13g2_tiehi`` for a 1,
@@ -651,9 +685,11 @@ pins of the 54 gates, of the block's 133.49 mW (sign-off power check, run SP01).
 The spare flops are scan flops with RESET_B tied high and D tied low, and
 the chains are stitched by place with them. The block has 17,021 flops, 216
 of them spare: 16,785 on ``clk`` (200 spare) in 21 chains of 799 or 800, and
-236 on ``axi_clk`` (16 spare) in one chain. The 22 chains hold up to 17,600
-flops, so 579 places are left before the scan ports must grow. A fix that
-takes a spare flop leaves it on its chain.
+236 on ``axi_clk`` (16 spare) in one chain. A chain holds at most 800 flops
+of one clock, so the ``clk`` chains have 15 places left and the ``axi_clk``
+chain 564, and a 16th further flop on ``clk`` needs another scan port (section
+"Scan"). A fix that takes a spare flop leaves it on its chain, so the chains
+keep their lengths.
 
 Reach
 ~~~~~
@@ -772,12 +808,15 @@ the eight revision ties under their names, each driving one load of its own.
 Using the spares
 ~~~~~~~~~~~~~~~~
 
-A metal-only release changes Metal1 and the layers above it with their vias.
-The front-end layers and the contacts stay as they are, so no cell is added,
-removed, moved or resized, and the router's antenna diode insertion, timing
-repair, filler placement and detailed placement are not run. The block draws
-no metal fill (fill is the chip's), so nothing but the changed wires is drawn
-again.
+A metal-only release changes Metal1 to Metal4 and Via1 to Via3, and no other
+mask. The front-end layers and the contacts stay as they are, so no cell is
+added, removed, moved or resized, and the router's antenna diode insertion,
+timing repair, filler placement and detailed placement are not run. Via4,
+Metal5, TopVia1 and TopMetal1 stay too, and so do the Metal1 rails, so the
+power grid, the supply pins and the static drop are those of the base
+release, and the long wires that run on Metal5 are kept. The signal pins on Metal2 and Metal3 keep their
+shapes. The block draws no metal fill (fill is the chip's), so nothing but
+the changed wires is drawn again.
 
 * Resets. RESET_B of a spare register is an asynchronous clear, and the
   block's resets are synchronous, so RESET_B stays on its tie cell. A fix
@@ -786,12 +825,40 @@ again.
   reset for 1) and into the gate's enable, as every functional register has it.
 * Enables. The four registers of a cluster share its gate and load on one
   condition. A fix with two load conditions takes two clusters, or ties the
-  gate open and holds each register through the ``mux2``.
+  gate open and holds each register through the ``mux2``. Two sticky bits
+  load on two conditions (each on its own event and clear), so release 2.1
+  puts them in two clusters.
 * Status bits. A status bit added in metal is cleared by writing 1, as the
   existing ones are. A bit cleared by a read needs a new crossing and waits
   for a base revision. No new register address can be made, because synthesis
   folds the address decode and the error response, and a compare can be made
   against a constant or a register that the layout already has.
+* Read path. Synthesis folds a read bit that is constant in the RTL out of
+  the read multiplexer (STATUS [7:3] in release 2.0), so a new bit is read
+  through a term of its own in the D logic of its ``s_axi_rdata`` register,
+  built from a ``registers`` cluster. The term is gated by the decode of a
+  read of its register and by the strobe that loads the read data, because
+  without them the bit would show in reads of other registers. A status bit
+  thus takes a cluster of the unit that holds it and logic in a
+  ``registers`` cluster, not one cluster alone.
+* Nets. A fix reads the nets that it taps and cuts (events, resets, decodes
+  and read selects) from the netlist of the base release before it chooses
+  its clusters, because the RTL does not show which of them synthesis kept.
+* Pins. The outputs of the spare cells had no load when the base release was
+  routed, so its wires may cover them. Before a fix is made, the router is
+  asked for a way into every signal pin of every cluster with all wires of the
+  base held, and the cells whose pins it cannot reach are passed over. In
+  release 2.0, 98 pins were shut in this way, most of them outputs of ``inv``,
+  ``or2``, ``and2`` and ``mux2`` cells and 7 diodes (run E06).
+* Routing. Only the nets whose connections change are routed again, by
+  branches added on Metal2 to Metal4 from pins or existing segments and by
+  segments cut on Metal1 to Metal4. Every other wire is kept, the clock wires
+  included. The router's incremental route removes the whole wire of a
+  changed net and may move its neighbours, which would change Metal5 where a
+  long net runs on it, and a moved clock wire can spend the hold slack at the
+  fast corner (0.040 ns in release 2.0, run SO16), which a metal-only release
+  cannot repair. The number of nets routed again must not exceed the number
+  of nets whose connections change.
 * Timing. A spare register is clocked after the other registers of its leaf
   by the gate's delay (about 0.23 ns at the slow corner, 0.09 ns at the fast
   one). A spare gate that drives a register's data over more than 300 um
@@ -823,7 +890,8 @@ were made. A later change of the RTL needs a reason from a report, a review or
 a failing test, and the die outline above stays as it is. Release 1.1 changed
 the RTL to gate the read pipeline and hold the coefficient write data
 (section "Clock gating"), and release 2.0 takes in the saturation counts and
-the revision of release 1.2.
+the revision of release 1.2. Release 2.1 leaves the RTL of release 2.0 as it
+is and states its change as a patch (section "Release 2.1").
 
 Release 1.2
 -----------
@@ -870,3 +938,101 @@ Power on the sustained workload, at the typical corner, must be at most
 134 mW, the specification's limit. Release 2.0 itself is held to 133 mW, so
 that a metal-only fix has 1 mW in hand for the spare cells that it connects
 and their wires.
+
+Release 2.1
+-----------
+
+Release 2.1 adds two sticky status bits, STATUS [3] CLIP0 and STATUS [4]
+CLIP1 (section "Registers and crossings"), and raises the revision in
+ID [15:8] to 2, so ID reads 0xCE01_0210 at 16 lanes. The ports, the timing at
+the ports, the die outline, every other register and every target of release
+2.0 stay as they were.
+
+It is the first metal-only release. The change is made on the routed database
+of release 2.0, which make rebuilds from the locked RTL and constraints with
+the unchanged flow scripts, and whose final DEF must equal that of release
+2.0 before the change starts. Only Metal1 to Metal4 and Via1 to Via3 change
+(section "Using the spares"). Every cell keeps its master, place and
+orientation, and the pins, their order, the outline, the clock tree, Via4,
+Metal5, TopVia1 and TopMetal1 are those of release 2.0. The spare flops that
+the fix uses stay on their chains.
+
+The fix is made of these parts:
+
+================== =================================================== ==============================
+Part               Made with                                           Spare cells
+================== =================================================== ==============================
+CLIP0 register     a spare flop on ``clk``, its cluster's clock gate,  ``core0``: flop1, gate, nand0,
+                   and logic cells of the cluster for the enable, the  nand1, nor0, inv0, mux0, diode0
+                   clear and the reset
+CLIP1 register     the same, in a second ``clk`` cluster, whose        ``allocator1``: flop1, gate,
+                   ``sg13g2_buf_8`` drives the read leg                nand0, nand1, nor0, and0, buf0,
+                                                                       diode0
+Clip events        the error unit's saturation events, each driven to  ``error0``: buf0,
+                   its cluster by an ``sg13g2_buf_8`` of an ``error``  ``error1``: buf0
+                   cluster
+STATUS read        a gated term in the D logic of ``s_axi_rdata`` [3]  ``registers0``: nor0, and0,
+                   and [4]                                             mux0, nand0, nand1, inv0
+Revision           the loads of two revision tie cells swapped         none
+================== =================================================== ==============================
+
+The two registers use spare flops on ``clk``, because a register on
+``axi_clk`` would miss every other one-cycle event, and each takes a cluster
+of its own, because the two bits load on different conditions (section
+"Using the spares"). The gate of each cluster is enabled by the core reset,
+the bit's event or the bit's clear, and the flop loads the event AND the
+active-low reset, so a reset clears the bit at the same edge as every core
+register, an event sets it even in the cycle of a clear, and a clear alone
+clears it. The clear of a bit is the clear state of the core registers' request
+sequencer AND the bit of the request data, as for the other STATUS bits. The
+clusters were chosen by the lengths of their legs from the tapped drivers,
+with none over 300 um, and the taps are copies of the reset and of the
+request data whose wires stay on Metal4 and below, the inverted copy of
+request data bit 3 through the cluster's inverter. The error unit's events lie
+on the spine, 1,100 to 1,300 um from the clusters, so each leg is driven by
+an ``sg13g2_buf_8`` and ends on the cluster's diode. Where the output of a
+cluster's ``and2`` or ``or2`` was covered by wires of release 2.0, the
+``mux2`` took its place, with its other input on the cluster's tie cells.
+
+The read multiplexer of release 2.0 has no STATUS term for bits 3 and 4,
+because the bits were constant. Each register therefore reaches the read
+data register through a term of its own, gated by the decode of a STATUS
+read and by the absence of a core access and of the AXI reset, and entered
+into the next value that the read data register loads, so the bits show in
+reads of STATUS alone. The path from each register to ``s_axi_rdata`` is timed as
+one core cycle from ``clk`` to ``axi_clk``, as for the other STATUS bits.
+
+The revision is raised by swapping the loads of
+``u_axi_regs.u_revision.g_bit[0].g_high.u_tie`` and
+``u_axi_regs.u_revision.g_bit[1].g_low.u_tie``, so the tie-high cell drives
+bit 1 and the tie-low cell bit 0. The cells keep their names (section
+"Revision ties").
+
+The RTL, model, testbench and vectors of release 2.0 stay in the repository
+unchanged, and the lock holds the RTL and the constraints. Every change that
+release 2.1 makes to them is a patch in ``eco/eco2/``, which make applies to a
+copy in the build folder (``make eco2-src``). The synthesis of the patched
+copy (``make eco2-synth``) is the reference that the netlist of the changed
+layout is proven equal to, and the patched testbench runs on the patched RTL
+and on that netlist. Release 2.0 rebuilds unchanged from its commit, e6c2410.
+
+Release 2.1 has a sign-off configuration of its own, with the limits of
+``ceq_top``. It holds the base layers, the pins and their order, the outline,
+the clock tree and the layers Via4, Metal5, TopVia1 and TopMetal1 to the final
+DEF of release 2.0, and sets goals of no cell added, removed, moved or
+resized. Power on the sustained workload must stay within the
+specification's limit of 134 mW, and the configuration keeps the goal of
+133 mW of release 2.0.
+
+=================================== ================ ================
+Figure                              Release 2.0      Release 2.1
+=================================== ================ ================
+Setup slack, slow corner (ns)       +0.212 (SO16)    RUN-FIGURE
+Hold slack, fast corner (ns)        +0.040 (SO16)    RUN-FIGURE
+Power, sustained workload (mW)      131.48 (SO16)    RUN-FIGURE
+Nets whose connections change                        RUN-FIGURE
+Nets routed again                                    RUN-FIGURE
+Masks changed                                        RUN-FIGURE
+=================================== ================ ================
+
+The figures of release 2.1 come from run RUN-FIGURE.
