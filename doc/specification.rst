@@ -1027,12 +1027,14 @@ specification's limit of 134 mW, and the configuration keeps the goal of
 =================================== ================ ================
 Figure                              Release 2.0      Release 2.1
 =================================== ================ ================
-Setup slack, slow corner (ns)       +0.212 (SO16)    RUN-FIGURE
-Hold slack, fast corner (ns)        +0.040 (SO16)    RUN-FIGURE
-Power, sustained workload (mW)      131.48 (SO16)    RUN-FIGURE
-Nets whose connections change                        RUN-FIGURE
-Nets routed again                                    RUN-FIGURE
-Masks changed                                        RUN-FIGURE
+Setup slack, slow corner (ns)       +0.212 (SO16)    +0.212 (SO19)
+Hold slack, fast corner (ns)        +0.040 (SO16)    +0.040 (SO19)
+Power, sustained workload (mW)      131.48 (SO16)    131.48 (SO19)
+Nets whose connections change                        49
+Nets routed again                                    49
+Masks changed                                        6 (E06)
 =================================== ================ ================
 
-The figures of release 2.1 come from run RUN-FIGURE.
+The figures of release 2.1 come from runs SO19 and E06. The fix costs 2.7 uW
+on the sustained workload, and the masks it changes are Via1, Metal2, Via2,
+Metal3, Via3 and Metal4.
