@@ -105,7 +105,7 @@ $(ECO2_FINAL)/6_final.gds: $(ECO2_FINAL)/inputs.sha256
 	cp $(BUILD)/final/6_final.sdc $(@D)/6_final.sdc
 	$(call layout_flow,eco2/final,do-gds)
 
-$(ECO2_FINAL)/6_final.odb $(ECO2_FINAL)/6_final.def $(ECO2_FINAL)/6_final.v: $(ECO2_FINAL)/6_final.gds ;
+$(ECO2_FINAL)/6_final.def $(ECO2_FINAL)/6_final.v: $(ECO2_FINAL)/6_final.gds ;
 
 $(ECO2_FINAL)/final.png: $(ECO2_FINAL)/6_final.gds flow/picture.tcl
 	DEF=$(ECO2_FINAL)/6_final.def IMAGE=$@ $(PICTURE) flow/picture.tcl
@@ -119,7 +119,7 @@ $(ECO2)/timing/figures.txt: $(ECO2_FINAL)/6_final.gds eco/eco2/timing.tcl flow/e
 		$(ROUTER) -threads 8 -exit eco/eco2/timing.tcl 2>&1 | tee $(ECO2)/timing.log
 
 .PHONY: eco2 eco2-timing
-eco2: $(ECO2_FINAL)/6_final.gds $(ECO2_FINAL)/final.png $(ECO2)/timing/figures.txt
+eco2: $(ECO2)/synth/ceq_top.v $(ECO2_FINAL)/6_final.gds $(ECO2_FINAL)/final.png $(ECO2)/timing/figures.txt
 eco2-timing: $(ECO2)/timing/figures.txt
 
 # CI: the ECO on the layout that CI built, failing on it as on the base: the
@@ -150,11 +150,14 @@ eco2-ci: $(ECO2_FINAL)/6_final.gds $(ECO2)/timing/figures.txt
 ECO2_VIEWS := $(ECO2)/views
 
 .PHONY: eco2-views eco2-model-insertion eco2-checks
-eco2-views: $(ECO2_FINAL)/6_final.gds
+eco2-views: $(ECO2_FINAL)/6_final.gds $(ECO2_VIEWS)/ceq_top_masks.txt
 	RTL_FILE_LIST=$(ECO2_SRC)/rtl/files.copy.f $(MAKE) --no-print-directory views views-bad-spare-map \
 		FINAL=$(ECO2_FINAL) VIEWS=$(ECO2_VIEWS)
+
+# the list of changed masks, made again when either layout is
+$(ECO2_VIEWS)/ceq_top_masks.txt: $(BUILD)/final/6_final.gds $(ECO2_FINAL)/6_final.gds scripts/compare_masks.py
 	$(MAKE) --no-print-directory masks BASE_GDS=$(BUILD)/final/6_final.gds ECO_GDS=$(ECO2_FINAL)/6_final.gds \
-		MASKS_OUT=$(ECO2_VIEWS)/ceq_top_masks.txt
+		MASKS_OUT=$@
 
 # clock insertion of the flat block at each corner, and the timing models'
 # clock-tree paths against it
