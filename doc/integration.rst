@@ -15,9 +15,13 @@ Views
 -----
 
 ``make views`` writes the hand-off views of release 2.0 into ``build/views/``
-from the final stage of the layout, and ``make signoff`` writes them and reads
-them back along with the other checks. Releases 1.0, 1.1 and 1.2 rebuild from
-their own commits (9a085f7, 81c978c and 210e579).
+from the final stage of the layout, and ``make eco2-views`` those of release
+2.1, the metal-only release on it, into ``build/eco2/views/``. ``make
+signoff`` writes both sets and reads them back along with the other checks.
+Release 2.1 delivers the same files as release 2.0, its spare map marking the
+spares that its fix uses, and a list of the masks it changes
+(``ceq_top_masks.txt``). Releases 1.0, 1.1 and 1.2 rebuild from their own
+commits (9a085f7, 81c978c and 210e579).
 
 ====================== ============== ======================= ==========================================
 File                   View           Corner or mode          Content
@@ -40,8 +44,12 @@ File                   View           Corner or mode          Content
 ``func.sdc``           constraints    ``func``                Functional mode
 ``shift.sdc``          constraints    ``shift``               Scan shift mode
 ``ceq_top_spares.tsv`` spare map                              Every spare cell with its place, the
-                                                              ties of its inputs and the setup slack
-                                                              near it (see "Spare map")
+                                                              ties of its inputs, whether a fix uses
+                                                              it, and the setup slack near it (see
+                                                              "Spare map")
+``ceq_top_masks.txt``  mask list                              Release 2.1: each layer of the GDS,
+                                                              changed or not against release 2.0,
+                                                              and the cell instances compared
 ====================== ============== ======================= ==========================================
 
 The timing models are written from the functional constraints without their
@@ -52,7 +60,7 @@ procedure of the sign-off command.
 
 Each view is read back in ``make views``, in a session of its own, and the
 target fails when a read-back fails (run V01). On the views of release 2.0
-every read-back passes (SO16).
+every read-back passes (SO16), and so on those of release 2.1 (SO20).
 
 ============== =====================================================================
 View           Read-back
@@ -132,6 +140,9 @@ Column                  Content
                         a net, and ``-`` where the cell has no input
 ``output``              The output pin with ``open`` or ``net:NAME``, and ``-`` for
                         a diode
+``use``                 ``used`` once a metal-only fix connects the cell (an input
+                        off its tie or an output on a net of the design), else
+                        ``free``
 ``slack_100um_ns``      Worst setup slack in ns of the timing endpoints whose pin
                         lies within 100 um of the cell's centre, along the axes
 ``slack_300um_ns``      The same within 300 um
@@ -157,6 +168,13 @@ tie net to the signals that it needs and connects its open output. A fix that
 uses the flops connects their D and, as the enable, the gate's GATE, and
 leaves their clock and scan connections as they are.
 
+The map of release 2.1 marks 24 cells ``used``: in ``core0``, ``allocator1``,
+``error0``, ``error1`` and ``registers0`` (run E06). 98 signal pins of the
+spare cells are covered by wires of release 2.0 and cannot be reached without
+moving them, most of them outputs of inverters, ``or2``, ``mux2`` and ``and2``
+cells and 7 diodes; a fix asks the router first (specification, "Using the
+spares").
+
 The spare cells are in the DEF and the GDS. The netlist leaves out antenna
 cells, so it holds every spare cell but the two diodes of each cluster.
 
@@ -164,8 +182,12 @@ Metal-only releases
 ~~~~~~~~~~~~~~~~~~~
 
 A later revision of the block can be made in the metal layers alone, on the
-base layers of release 2.0. It changes Metal1 and the layers above it with
-their vias, and adds, removes, moves or resizes no cell. The die outline, the
+base layers of release 2.0, as release 2.1 is. It changes Metal1 to Metal4
+and Via1 to Via3 only, and adds, removes, moves or resizes no cell. Via4,
+Metal5, TopVia1 and TopMetal1, and so the supply straps, the supply pins and
+the signal pins, stay those of release 2.0. Release 2.1 changes Via1, Metal2,
+Via2, Metal3, Via3 and Metal4 (E06); the chip must draw its fill on those
+masks again. The die outline, the
 pins and their order, the abstract (LEF) and the base layers below Metal1
 stay those of release 2.0, so the chip's floorplan and its routing over the
 block need no change. The other views change with the wires and are delivered again, and
@@ -173,8 +195,8 @@ the chip's timing is run again with the new models.
 
 A metal-only release raises the revision in ID [15:8], by moving connections
 of the eight tie cells that drive it. Software tells the releases apart by
-reading ID at address 0x0000, which reads 0xCE01_0110 in release 2.0 at 16
-lanes (specification, sections "Spare cells" and "Release 2.0", and interface
+reading ID at address 0x0000, which reads 0xCE01_0110 in release 2.0 and
+0xCE01_0210 in release 2.1 at 16 lanes (specification, sections "Spare cells" and "Release 2.0", and interface
 document, section "Release history").
 
 Pins
@@ -397,8 +419,8 @@ Not checked
 
 The kit's density rules were not run on the block. It draws no fill, and the
 rules are judged on the chip with its fill. The sign-off runs leave the kit's
-extra DRC rules out at this size, and they ran on the layout of release 2.0
-on their own, with no marker (D04).
+extra DRC rules out at this size, and they ran on the layouts of release 2.0
+(D04) and 2.1 (D05) on their own.
 
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.
@@ -406,5 +428,6 @@ macros, and the block uses their layouts and models as the kit delivers them.
 Glitch power is not in the power figure of SO16, because the activity of the
 workload comes from a simulation without cell delays.
 
-No metal-only fix has been made on the layout of release 2.0, so the spare
-map has not yet served a fix.
+The fix of release 2.1 was not timed at the typical corner on its own (the
+sign-off run times all three), and the kit's stricter antenna deck was not
+run on it.

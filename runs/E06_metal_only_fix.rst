@@ -53,9 +53,10 @@ Legs, driver to load on the grid: event legs from the ``buf_8`` of
 ``error0`` 1,122 um and of ``error1`` 1,276 um; the read leg of
 ``allocator1`` from its ``buf_8`` 399 um and of ``core0`` from its flop
 212 um; the taps 22 to 186 um, the reset taps to ``allocator1`` 135 and
-178 um; the revision moves 170 um each. The edited netlist was proved equal to
-the synthesis of the patched RTL before any layout work (``eqcheck``
-EQUIVALENT, 4 minutes).
+178 um; the revision moves 170 um each. Before any layout work the edited
+netlist was proved equal to the reference that synthesis writes from the
+patched RTL (``tools/equivalence.sh``: equivalent, 4 minutes); sign-off's
+equivalence with the patched RTL's synthesized netlist passed in SO19.
 
 Route. 49 nets change their connections (18 new, 12 tapped, 19 with pins
 lost, from the netlist difference). The router routed these 49 on Metal2 to
@@ -98,7 +99,8 @@ net213802          u_core_regs.fe_overflow$_DFF_P_/D              1.671       1.
 The block's worst slacks are those of release 2.0: setup +0.213 ns (slow,
 function mode; +0.212 ns in SO16), hold +0.040 ns at the fast corner and
 +0.137 ns at the slow one, with no slew, capacitance or fanout violation.
-Power before and after is in SO19.
+Power on the sustained workload is 131.479 mW before the fix (SO16) and
+131.482 mW after it (SO19), 2.7 uW more; the clock power rose by 1 uW.
 
 Bad inputs, each seen to fail (``make eco2-bad-inputs``): a nets-rerouted
 goal of 48; a scratch route without ``eco2_clip0_event``; a changed net with

@@ -495,3 +495,48 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,163,740
+   * - E06 release 2.1, metal-only fix on the spares of 2.0
+     - 2053ca1
+     - 49 changed nets routed on Metal2 to Metal4, every other net held; timing on sign-off's extraction
+     - +0.213
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,163,739
+   * - SO19 release 2.1, whole sign-off, figures recorded
+     - layout of 2053ca1
+     - sign-off: SIGNOFF PASS (30); frozen against release 2.0 passes
+     - +0.212
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,163,739
+   * - D05 release 2.1, the kit's extra DRC rules
+     - layout of 2053ca1
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,163,739
+   * - SO20 releases 2.0 and 2.1, make signoff, clean checkout
+     - e103ddb
+     - sign-off of both: SIGNOFF PASS (30 and 31, record compared); every own check passes
+     - +0.212
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,163,739
+   * - SO21 release 2.1, whole sign-off, release bars
+     - e103ddb, layout of 2053ca1
+     - sign-off: SIGNOFF PASS (31, lock and record compared)
+     - +0.212
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,163,739

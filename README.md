@@ -20,15 +20,41 @@ reduction spine and the error unit between the rows, places one buffer beside
 every data port's pin, and places 54 clusters of spare cells along the data
 flow before the main global placement.
 
-Release 2.0 is commit e6c2410, and its layout is that of commit 2ec0eb7.
-`make signoff` in a clean checkout built it and gave SIGNOFF PASS with every
-own check and read-back passing (SO17), and its release run gave SIGNOFF
-PASS (SO18). Later commits hold records and documents only. It is
-the next base revision: the function of release 1.2 in the RTL, laid out
-again with spare cells for fixes in the metal layers alone. Releases 1.0
-(9a085f7), 1.1 (81c978c) and 1.2 (210e579, an ECO on the layout of 1.1)
-stay signed off, and each rebuilds from its own commit. The run records are
-in `runs/`.
+Release 2.1 is commit e103ddb. It is the first metal-only release: two
+sticky status bits, STATUS [3] CLIP0 and [4] CLIP1, and revision 2 in ID,
+made on the routed database of release 2.0 with its spare cells and new wires
+on Metal1 to Metal4 alone. `make signoff` in a clean checkout rebuilt release
+2.0, showed its final DEF equal to the release's, made release 2.1 on it and
+gave SIGNOFF PASS for both configurations with every own check passing
+(SO20), and the release run of release 2.1 gave SIGNOFF PASS (SO21).
+Release 2.0 is commit e6c2410, its layout that of commit 2ec0eb7 (SO16 to
+SO18), and it stays the base: its RTL, constraints, bench and scripts are
+unchanged. Releases 1.0 (9a085f7), 1.1 (81c978c) and 1.2 (210e579, an ECO on
+the layout of 1.1) stay signed off, and each rebuilds from its own commit.
+The run records are in `runs/`.
+
+## Release notes, 2.1
+
+STATUS [3] CLIP0 and STATUS [4] CLIP1 are set when an equalized chip of
+carrier 0 or 1 is clipped, at the edge where SAT counts it, cleared by
+writing 1, the event winning over a clear, and cleared by `rst_n` alone; ID
+reads 0xCE01_0210 at 16 lanes. Everything else of release 2.0 stays. The
+change to the RTL, model, bench and vectors is a set of patches in
+`eco/eco2/` that make applies to a copy; the bench adds the run `clip`.
+
+The change is made as a metal-only ECO (`make eco2`, run E06). Make rebuilds
+release 2.0 and checks its final DEF; a probe asks the router for a way into
+every spare pin with the wires of release 2.0 held (98 are covered); the fix
+is made on the netlist of release 2.0 by queries, on 24 spare cells of five
+clusters (`core0` and `allocator1` for the two registers, the `buf_8` of
+`error0` and `error1` for the event legs, `registers0` for the read term),
+and proved equal to the patched RTL before any layout work; the router then
+routes the 49 changed nets on Metal2 to Metal4 with every other net held,
+cutting the pieces to lost pins and adding branches. No cell is added,
+removed, moved or resized, Via4, Metal5, TopVia1 and TopMetal1 are unchanged,
+and the changed masks are Via1, Metal2, Via2, Metal3, Via3 and Metal4. Timing
+and power are those of release 2.0 within 0.3 ps and 2.7 uW (SO19). The plan's
+review (M1, M2) and a review of the fix (N1 to N8) are in the design review.
 
 ## Release notes, 2.0
 
@@ -65,36 +91,45 @@ proof covers the saturation counts' carry and wrap (C02).
 
 ## Targets and results
 
-Figures of release 2.0 come from SO16 (whole sign-off with the figures
+Figures of release 2.1 come from SO19 (whole sign-off with the figures
+recorded), SO20 (`make signoff` in a clean checkout, both releases) and E06,
+with D05 for the kit's extra DRC rules. Figures of release 2.0 come from SO16 (whole sign-off with the figures
 recorded), SO17 (`make signoff` in a clean checkout) and SO18 (release run),
 with D04 for the kit's extra DRC rules; those of release 1.2 from SO14, SO15
 and D03; those of release 1.1 from SO8 (DRC and LVS from SO10, extra rules
 from D01); those of release 1.0 from SO6.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Run |
-|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.167 ns | setup +0.249 ns | setup +0.249 ns | setup +0.212 ns | SO16 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | SO16 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns | +0.063 ns | +0.040 ns (+0.137 ns at the slow corner) | SO16 |
-| Scan shift | 25 MHz | met | setup +17.088 ns | setup +17.014 ns | setup +17.095 ns, hold +0.040 ns | SO16 |
-| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 167.8 mW | 133.6 mW | 133.8 mW | 131.5 mW (spares 0.16 mW) | SO16, W03 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths | none set | met; clock tree 0.275 ns | met; clock tree 0.275 ns | met; clock tree 0.252 ns, register clock pins 0.172 ns | SO16, own check |
-| Port budgets, drivers, loads, derates | the specification's | pass | pass | pass | sdc, constrained and clocks checks pass | SO16 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 94,036 synthesized | 96,315 synthesized, 127,983 placed | 96,784 synthesized, 128,413 placed | 96,368 synthesized, 128,973 placed | SO16 |
-| Spare cells | about 1 to 2% of the cell area, by the data flow | | | | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | SP01, SO16 |
-| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area | unchanged | 16, each in its own area | SO16 |
-| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | the same | SO16 |
-| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | bench |
-| Error loop | at most 11 cycles | 11 | 11, asserted | 11 | 11, asserted | bench |
-| Searcher bus latency | exactly 2 | 2 | 2, asserted | 2 | 2, asserted | bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains | 22 chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified | as specified | as specified, no TopMetal2 shape | SO16, own check |
-| Static IR drop | 3% per rail | 0.26% | 0.14% | 0.14% | 0.14% (1.73 mV) | SO16 |
-| Router DRC, antennas, DRC, LVS | clean | clean | clean; extra rules clean (D01) | clean; extra rules clean (D03) | clean; extra rules clean (D04) | SO16, D04 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | SO16 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back | read back | read back | read back, spare map too; models' clock-tree paths compared with the flat block | SO16, I03 |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.167 ns | setup +0.249 ns | setup +0.249 ns | setup +0.212 ns | setup +0.212 ns | SO16, SO19 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | SO16, SO19 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns | +0.063 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | SO16, SO19 |
+| Scan shift | 25 MHz | met | setup +17.088 ns | setup +17.014 ns | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | SO16, SO19 |
+| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 167.8 mW | 133.6 mW | 133.8 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | SO16, SO19, W03 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths | none set | met; clock tree 0.275 ns | met; clock tree 0.275 ns | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | SO16, SO19, own check |
+| Port budgets, drivers, loads, derates | the specification's | pass | pass | pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO16, SO19 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 94,036 synthesized | 96,315 synthesized, 127,983 placed | 96,784 synthesized, 128,413 placed | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | SO16, SO19 |
+| Spare cells | about 1 to 2% of the cell area, by the data flow | | | | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | SP01, SO16, SO19 |
+| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area | unchanged | 16, each in its own area | unchanged | SO16, SO19 |
+| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | the same | the same | SO16, SO19 |
+| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | bench |
+| Error loop | at most 11 cycles | 11 | 11, asserted | 11 | 11, asserted | 11, asserted | bench |
+| Searcher bus latency | exactly 2 | 2 | 2, asserted | 2 | 2, asserted | 2, asserted | bench |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains | 22 chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified | as specified | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | SO16, SO19, own check |
+| Static IR drop | 3% per rail | 0.26% | 0.14% | 0.14% | 0.14% (1.73 mV) | 0.14% (1.73 mV) | SO16, SO19 |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean; extra rules clean (D01) | clean; extra rules clean (D03) | clean; extra rules clean (D04) | clean; extra rules clean (D05) | SO16, SO19, D04, D05 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | SO16, SO19 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back | read back | read back | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | SO16, SO19, I03 |
 
 ## Closed, open and not checked
+
+Closed in release 2.1: the clip bits and revision 2, specified, patched,
+reviewed and signed off; the first metal-only fix on the spares of release
+2.0, with only spare cells and wires on Metal1 to Metal4; the metal-only
+stage in make and CI from committed files; the list of changed masks, seen
+to fail on a moved cell and on a Metal5 rectangle; `make signoff` signs off
+both configurations one after the other.
 
 Closed in release 2.0: one design again, with the function of release 1.2 in
 its RTL; spare cells placed, kept, checked, mapped and reviewed; post-route
@@ -115,9 +150,17 @@ Open points and known weaknesses:
   spare gate 200 to 300 um away costs, so a fix there needs a spare close to
   both ends. The spare map gives slack near each spare, not at the endpoint
   a fix cuts, and not the units' reset nets (design review S13).
-- No metal-only fix was tried on the layout; the worked fixes of the design
-  review rest on estimates, and the metal-only flow is left to the first
-  metal-only release (S14).
+- The first metal-only fix found 98 spare pins covered by wires of release
+  2.0, since the spares' outputs had no load when it was routed; the fix
+  passes over them, and a base revision could keep a way into each output.
+- Each changed net keeps its wire and gains branches, but the router may
+  still shift a changed net's own wire to make way; the tapped nets kept
+  every segment in E06.
+- At 16 lanes ID [4] reads 1, so the bench cannot see CLIP1 leak into a read
+  of ID; equivalence with the patched RTL covers it (design review N4).
+- The revision ties now hold one tie-high cell, and the busy-or-reset net of
+  the read data logic is at the fanout limit of 8 (design review).
+- The kit's stricter antenna deck was not run on the fix.
 - The ``clk`` chains have 15 places left; more spare flops on ``clk`` need a
   scan port in the RTL.
 - The post-route stage keeps one of the two rules it had: a buffer on a
@@ -131,10 +174,11 @@ Open points and known weaknesses:
 - The proof of M01 models the lanes' error sets. No chip-level route was
   tried against the abstract.
 
-Not checked: the kit's density rules (no metal fill is drawn; the chip's fill
+Not checked: the typical corner in the stage's own timing of the fix (the
+sign-off runs time it), the kit's density rules (no metal fill is drawn; the chip's fill
 covers it), the inside of the kit's SRAM macros, and glitch power. `make
 signoff` leaves the kit's extra DRC rules out, as a release run does; they
-ran on the layout on their own (D04). No bench run simulates the layout with
+ran on the layouts on their own (D04, D05). No bench run simulates the layout with
 its delays.
 
 ## Using the repository
@@ -150,12 +194,24 @@ any unconstrained endpoint, unmatched constraint, illegal macro, unconnected
 supply, unrouted net, router DRC marker or negative slack), proves the routed
 netlist equal to the RTL, holds the placement to the floorplan, spare and
 scan targets and shows that check failing on two bad inputs, and runs the
-early sign-off on the placed design. It takes about 24 minutes on 8 cores.
+early sign-off on the placed design. It then builds release 2.0 to GDS,
+checks its final DEF against the release, applies the metal-only stage of
+release 2.1 to it and fails on that layout as on the base (constraints of
+both modes, unrouted net, router DRC marker, antenna violation, negative
+slack, equivalence with the patched RTL), checks the nets-rerouted goal
+against the netlist difference, lists the changed masks and fails on a held
+one, and runs the lock, design and bench checks of the ECO's configuration.
+It takes about 25 minutes on 8 cores.
 
 `make signoff` builds release 2.0 to GDS from a clean checkout, writes the
 hand-off views with their read-backs, and runs the sign-off command, the own
 checks and the comparison of the timing models' clock-tree paths with the
-flat block. `make views` writes the GDS, DEF, LEF, routed netlist, SPEF and
+flat block; then it shows the final DEF equal to release 2.0's, makes release
+2.1 on it, and does the same for release 2.1 with `signoff/ceq_top_eco2.toml`
+(about 100 minutes in all). `make eco2` makes release 2.1 (`eco2-src`,
+`eco2-synth`, `check-release-2.0` and the stage's steps), `make eco2-views`,
+`eco2-checks`, `eco2-model-insertion`, `eco2-picture`, `eco2-bad-inputs`,
+`masks` and `check-masks-bad-input` its views, checks and bad inputs. `make views` writes the GDS, DEF, LEF, routed netlist, SPEF and
 Liberty at the slow and fast corners, the SDC of each mode with the port
 budgets written out, and the spare map, into `build/views/`, and reads each
 of them back (`make views-bad-inputs` writes the bad inputs on which each
@@ -191,6 +247,7 @@ proofs, and the synthesis, layout, simulation and equivalence tools that
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `tools/`, `scripts/` | Layout flow settings and scripts (post-route ECO stage and views included), tool-specific files, own checks and reports |
 | `formal/` | Proofs of the window accumulator mutant and of the saturation counts |
-| `eco/` | The ECO scripts of release 1.2, kept for a later ECO and run by no target |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `eco/eco2/` | Release 2.1: the patches to the RTL, model, bench and vectors, and the metal-only stage (probe, fix, route, splice, final, timing) with its make file |
+| `eco/` | The ECO scripts of release 1.2, run by no target |
+| `signoff/` | Sign-off configurations of releases 2.0 (`ceq_top`) and 2.1 (`ceq_top_eco2`) and the specification's locked limits |
 | `runs/` | Run table and records |
