@@ -6,13 +6,20 @@ SHELL := /bin/bash
 
 BUILD := build
 LANES ?=
-RTL := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
+
+# The RTL's file list and the flow's settings: release 2.0's, or those that the
+# derivative's make passes (lanes12/lanes12.mk).
+RTL_LIST ?= rtl/files.f
+CONFIG_MK ?= flow/config.mk
+RTL := $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 
 # every stage reads all the settings, since the flow includes them all
-SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/layer_rc.tcl
+SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/layer_rc.tcl \
+	$(filter-out flow/config.mk,$(CONFIG_MK))
 FLOORPLAN_INPUTS := $(SETTINGS) flow/tracks.tcl flow/routing_layers.tcl flow/revision_ties.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pin_cells.tcl flow/lanes.tcl flow/power.tcl constraints/func.sdc
 PLACE_INPUTS := $(SETTINGS) flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/lanes_release.tcl \
+	flow/pin_order.tcl flow/pin_order.txt \
 	flow/report_timing.tcl
 CTS_INPUTS := $(SETTINGS) flow/cts_channels.tcl flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
 GROUTE_INPUTS := $(SETTINGS) flow/routing_layers.tcl flow/report_timing.tcl
@@ -53,7 +60,7 @@ endef
 
 # the layout flow, run in the stage's own folder
 define layout_flow
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG_MK) \
 		WORK_HOME=$(CURDIR)/$(BUILD)/$(1) RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1) LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
 		REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects $(FLOW_TOOLS) $(2)
 endef
@@ -63,11 +70,11 @@ define write_def
 endef
 
 # synthesis
-$(BUILD)/synth/inputs.sha256: rtl/files.f $(RTL) tools/synth.tcl constraints/func.sdc FORCE
+$(BUILD)/synth/inputs.sha256: $(RTL_LIST) $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 	$(call inputs_sum,LANES=$(LANES))
 
 $(BUILD)/synth/ceq_top.v: $(BUILD)/synth/inputs.sha256
-	$(SYNTHESIZE) $@ rtl/files.f $(LANES) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(SYNTHESIZE) $@ $(RTL_LIST) $(LANES) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # floorplan: scan flops, macros and keep-outs, rows, power grid
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/ceq_top.v $(FLOORPLAN_INPUTS) FORCE
@@ -154,7 +161,8 @@ $(BUILD)/final/final.png: $(BUILD)/final/6_final.gds flow/picture.tcl
 
 # checks of the placed design
 check-floorplan: $(BUILD)/place/placed.def
-	DEF=$< NETLIST=$(BUILD)/synth/ceq_top.v openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(floorplan_settings)
+	$(call check_floorplan,$<,$(FLOORPLAN_TARGETS))
 
 # CI: the flow at full size through detailed routing and the ECO stage, the
 # checks of the routed design, and equivalence of its netlist with the RTL
@@ -168,8 +176,10 @@ ci-flow: $(BUILD)/eco/5_eco.odb
 		$(ROUTER) -threads 8 -exit flow/check_route.tcl 2>&1 | tee $(BUILD)/eco/check_route.log
 	$(EQUIVALENCE) $(BUILD)/eco/routed.v $(BUILD)/equivalence
 
+SIGNOFF_CONFIG ?= signoff/ceq_top.toml
+
 early: $(BUILD)/place/placed.def
-	signoff run signoff/ceq_top.toml -j 8 --early $<
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --early $< --out $(BUILD)/signoff_early
 
 clean-layout:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final
@@ -179,7 +189,16 @@ clean-layout:
 test:
 	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
-ci: test ci-flow check-floorplan check-floorplan-bad-input early eco2-ci
+# CI builds release 2.0 and the derivative side by side, then checks both.
+# Release 2.0's final DEF must be the release's; the ECO of release 2.1 on it
+# runs in make signoff.
+ci: ci-layouts
+	$(MAKE) --no-print-directory test ci-flow check-floorplan check-floorplan-bad-input early check-release-2.0 \
+		lanes12-ci lanes12-bad-rtl
+
+.PHONY: ci-layouts
+ci-layouts:
+	$(MAKE) --no-print-directory -j2 eco lanes12-layout
 
 include scripts/checks.mk
 include formal/formal.mk
@@ -188,3 +207,4 @@ include scripts/reports.mk
 include scripts/model_insertion.mk
 include scripts/masks.mk
 include eco/eco2/eco2.mk
+include lanes12/lanes12.mk

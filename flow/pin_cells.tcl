@@ -118,7 +118,42 @@ proc share_ties {block inst} {
 }
 
 # The read data leaves the macros late in the cycle, so each capture flop is put
-# right beside its pin, in the rows next to the keep-out, and held there.
+# right beside its pin, in the rows next to the keep-out, and held there. Where
+# the rows are cut or blocked under a pin, as where chip buffer 0 overhangs the
+# delay line, the flop goes to the nearest free piece of its row.
+set pieces {}
+foreach placement_row [$block getRows] {
+  set box [$placement_row getBBox]
+  dict lappend pieces [$box yMin] [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+}
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend blocked [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($units)} }]
+}
+
+proc onto_row {pieces blocked units y x width height} {
+  set nearest $x
+  set distance inf
+  foreach piece [dict get $pieces [expr {round($y * $units)}]] {
+    lassign $piece x1 x2
+    set at [expr {min(max($x, $x1), $x2 - $width)}]
+    set free 1
+    foreach box $blocked {
+      lassign $box bx1 by1 bx2 by2
+      if {$at < $bx2 - 1e-3 && $at + $width > $bx1 + 1e-3 && $y < $by2 - 1e-3 && $y + $height > $by1 + 1e-3} {
+        set free 0
+      }
+    }
+    if {$free && abs($at - $x) < $distance} {
+      set distance [expr {abs($at - $x)}]
+      set nearest $at
+    }
+  }
+  return $nearest
+}
+
 set bank_captures {}
 foreach name [concat $banks $buffers] {
   set inst [$block findInst $name]
@@ -150,6 +185,7 @@ foreach name [concat $banks $buffers] {
     lassign $cell pin_x flop
     set flop_width [expr {[[$flop getMaster] getWidth] / double($units)}]
     set x [snap [expr {min($pin_x - $flop_width / 2, $right - $flop_width)}] $left $site]
+    set x [onto_row $pieces $blocked $units $first $x $flop_width $row]
     for {set level 0} {[dict exists $free $level] && [dict get $free $level] > $x + 1e-3} {incr level} {}
     set y [expr {$first + $level * $step}]
     dict set free $level [expr {$x + $flop_width}]

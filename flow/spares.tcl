@@ -50,6 +50,21 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 }
 set grid_clusters 6
 
+# a configuration may set other counts by unit, the open area as grid
+if {[info exists ::env(SPARE_COUNTS)]} {
+  foreach {unit count} $::env(SPARE_COUNTS) {
+    if {$unit eq "grid"} {
+      set grid_clusters $count
+      continue
+    }
+    set index [lsearch -exact $plan $unit]
+    if {$index < 0 || $index % 4 != 0} {
+      utl::error FLW 986 "no spare unit $unit in the plan"
+    }
+    lset plan [expr {$index + 2}] $count
+  }
+}
+
 # named cells of each unit, as weighted points
 set points {}
 foreach inst [$block getInsts] {

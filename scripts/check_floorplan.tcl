@@ -1,4 +1,3 @@
-set root [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
 
 proc fail {message} {
@@ -10,26 +9,55 @@ proc um {value} {
   expr {$value / double($::units)}
 }
 
-# settings of the flow
+# the flow's settings, as make reads them for the configuration
 set settings {}
-foreach file {config.mk floorplan.mk place.mk} {
-  set stream [open $root/flow/$file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
-    }
+foreach name {DIE_AREA CORE_AREA MACRO_KEEPOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FAIL setting $name is not given"
+    exit 1
   }
-  close $stream
-}
-foreach {name expected} {DIE_AREA {0 0 2517.695 1583.64} CORE_AREA {10.08 11.34 2507.52 1568.7} MAX_ROUTING_LAYER Metal5} {
-  if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
-    fail "setting $name is not $expected"
-  }
-}
-if {[dict get $settings MIN_ROUTING_LAYER] ni {Metal1 Metal2}} {
-  fail "signal routing starts above Metal2"
+  dict set settings $name [string trim $::env($name)]
 }
 set keepout [dict get $settings MACRO_KEEPOUT]
+
+# the configuration's targets
+if {![info exists ::env(FLOORPLAN_TARGETS)] || ![file readable $::env(FLOORPLAN_TARGETS)]} {
+  puts "FAIL no targets file (FLOORPLAN_TARGETS)"
+  exit 1
+}
+namespace eval targets {}
+if {[catch {namespace eval targets [list source $::env(FLOORPLAN_TARGETS)]} message]} {
+  puts "FAIL targets file $::env(FLOORPLAN_TARGETS): $message"
+  exit 1
+}
+foreach name {outline die_area die_aspect core_aspect utilization lanes chains pin_sides buffer_orient buffer_pins
+    delay_line_pairs routing_layers spare_clusters reaches} {
+  if {![info exists targets::$name]} {
+    puts "FAIL targets file $::env(FLOORPLAN_TARGETS) does not set $name"
+    exit 1
+  }
+}
+puts "targets of $::env(FLOORPLAN_TARGETS)"
+
+# the settings against the targets
+proc same_numbers {a b} {
+  if {[llength $a] != [llength $b]} {
+    return 0
+  }
+  foreach x $a y $b {
+    if {abs($x - $y) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+if {![same_numbers [dict get $settings DIE_AREA] $targets::outline]} {
+  fail "setting DIE_AREA is [dict get $settings DIE_AREA], not the targets' outline $targets::outline"
+}
+lassign $targets::routing_layers lowest highest
+if {[dict get $settings MIN_ROUTING_LAYER] ne $lowest || [dict get $settings MAX_ROUTING_LAYER] ne $highest} {
+  fail "signals route on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not $lowest to $highest"
+}
 
 # the placed design
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -44,18 +72,39 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# the outline of the settings, and the utilization of the synthesized netlist in it
+# outline and core of the settings, die area and aspect
 set outline [lmap value [dict get $settings DIE_AREA] { expr {round($value * $units)} }]
 if {$outline ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
   fail "die [um [$die xMax]] x [um [$die yMax]] um, not the outline of DIE_AREA"
 }
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 1.6) > 0.016} {
-  fail "core aspect [format %.3f $aspect], not 1.6 east-west"
+set core_area [lmap value [dict get $settings CORE_AREA] { expr {round($value * $units)} }]
+if {$core_area ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]} {
+  fail [format "core (%.2f, %.2f) to (%.2f, %.2f) um, not CORE_AREA" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 }
+set area [expr {$die_width * $die_height}]
+puts [format "die %.2f x %.2f um, %.0f um2, aspect %.4f" $die_width $die_height $area [expr {$die_width / $die_height}]]
+if {$area > $targets::die_area} {
+  fail [format "die area %.0f um2, over %s um2" $area $targets::die_area]
+}
+if {[llength $targets::die_aspect] > 0} {
+  lassign $targets::die_aspect low high
+  set aspect [expr {$die_width / $die_height}]
+  if {$aspect < $low || $aspect > $high} {
+    fail [format "die aspect %.4f, not %s to %s" $aspect $low $high]
+  }
+}
+lassign $targets::core_aspect low high
+set aspect [expr {$core_width / $core_height}]
+if {$aspect < $low || $aspect > $high} {
+  fail [format "core aspect %.4f, not %s to %s east-west" $aspect $low $high]
+}
+
+# utilization of the synthesized netlist in the core
 set counts {}
 set stream [open $::env(NETLIST)]
 while {[gets $stream line] >= 0} {
@@ -74,11 +123,10 @@ dict for {master count} $counts {
   set synthesized [expr {$synthesized + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
 }
 set utilization [expr {100 * $synthesized / ($core_width * $core_height)}]
-# The outline was sized for 56 % at first synthesis. Later RTL changes may add up
-# to one point of cell area in the same outline.
-puts [format "core %.2f x %.2f um, utilization of the netlist %.1f %%" $core_width $core_height $utilization]
-if {$utilization < 55.5 || $utilization > 57} {
-  fail "utilization [format %.1f $utilization] % of the netlist, not 56 to 57 %"
+puts [format "core %.2f x %.2f um, aspect %.4f, utilization of the netlist %.1f %%" $core_width $core_height $aspect $utilization]
+lassign $targets::utilization low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f %% of the netlist, not %s to %s %%" $utilization $low $high]
 }
 
 # macros
@@ -108,12 +156,14 @@ if {[llength $banks] != 8 || [llength $buffers] != 2} {
 
 # keep-outs: no cell within the keep-out of a macro, and a blockage over it
 set width [expr {round($keepout * $units)}]
+set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
   set x1 [expr {max([$core xMin], [$box xMin] - $width)}]
   set y1 [expr {max([$core yMin], [$box yMin] - $width)}]
   set x2 [expr {min([$core xMax], [$box xMax] + $width)}]
   set y2 [expr {min([$core yMax], [$box yMax] + $width)}]
+  dict set keepouts $inst [list $x1 $y1 $x2 $y2]
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
@@ -153,8 +203,8 @@ proc pin_side {inst} {
 # chip buffers R0 on the north edge, pins south, despreader pins between them
 set buffers [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $buffers]
 foreach inst $buffers {
-  if {[$inst getOrient] ne "R0" || [pin_side $inst] ne "south"} {
-    fail "chip buffer [$inst getName] is [$inst getOrient] with its pins [pin_side $inst], not R0 with its pins south"
+  if {[$inst getOrient] ne $targets::buffer_orient || [pin_side $inst] ne $targets::buffer_pins} {
+    fail "chip buffer [$inst getName] is [$inst getOrient] with its pins [pin_side $inst], not $targets::buffer_orient with its pins $targets::buffer_pins"
   }
   if {[$core yMax] - [[$inst getBBox] yMax] > $width} {
     fail "chip buffer [$inst getName] is not on the north edge"
@@ -163,6 +213,7 @@ foreach inst $buffers {
 
 # delay line in the north-west, in pairs whose pin edges face one channel
 set pairs 0
+set channels {}
 set stack_top [$core yMin]
 foreach inst $banks {
   set box [$inst getBBox]
@@ -181,27 +232,100 @@ foreach inst $banks {
   }
   if {$facing ne "" && [pin_side $facing] eq "north"} {
     incr pairs
+    lappend channels [list $inst $facing]
   }
 }
 if {$stack_top < [$core yMax] - [$core dy] / 4} {
   fail "the delay line does not start in the northern quarter"
 }
-if {$pairs != 4} {
-  fail "$pairs delay-line pairs face a shared channel, not 4"
+if {$pairs != $targets::delay_line_pairs} {
+  fail "$pairs delay-line pairs face a shared channel, not $targets::delay_line_pairs"
+}
+
+# The first macro whose keep-out overlaps a box, and that keep-out. Keep-outs
+# that only touch the box do not count.
+proc keepout_over {box keepouts skip} {
+  lassign $box x1 y1 x2 y2
+  dict for {inst area} $keepouts {
+    if {$inst in $skip} continue
+    lassign $area a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      return [list $inst $area]
+    }
+  }
+  return ""
+}
+proc box_um {box} {
+  lassign $box x1 y1 x2 y2
+  format "(%.2f, %.2f) to (%.2f, %.2f)" [um $x1] [um $y1] [um $x2] [um $y2]
+}
+
+# Every channel opens east into the gather band through its mouth, the strip
+# one keep-out wide east of the pair's east edge, between the lower macro's top
+# and the upper macro's bottom. The keep-outs of the pair's own macros reach
+# into the mouth from above and below, and are not counted.
+set blocked 0
+foreach pair $channels {
+  lassign $pair upper lower
+  set east [expr {max([[$upper getBBox] xMax], [[$lower getBBox] xMax])}]
+  set mouth [list $east [[$lower getBBox] yMax] [expr {$east + $width}] [[$upper getBBox] yMin]]
+  set found [keepout_over $mouth $keepouts $pair]
+  if {$found ne ""} {
+    lassign $found inst area
+    fail "the mouth [box_um $mouth] of the channel of [$upper getName] lies in the keep-out [box_um $area] of [$inst getName]"
+    incr blocked
+  }
+}
+puts "channel mouths: [llength $channels], $blocked in a macro keep-out"
+
+# Every row of the gather band outside every keep-out. The rows are taken on
+# the row grid over the band's area, not from the rows of the layout, which
+# the floorplan cuts out of every keep-out.
+set region [$block findRegion gather]
+set boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+if {[llength $boxes] == 0} {
+  fail "no gather band (region gather)"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows 0
+set covered {}
+foreach boundary $boxes {
+  set x1 [expr {max([$core xMin], [$boundary xMin])}]
+  set x2 [expr {min([$core xMax], [$boundary xMax])}]
+  set y [expr {[$core yMin] + ([$boundary yMin] - [$core yMin]) / $row_height * $row_height}]
+  for {} {$y < [$boundary yMax] && $x1 < $x2} {incr y $row_height} {
+    set y1 [expr {max($y, [$boundary yMin])}]
+    set y2 [expr {min($y + $row_height, [$boundary yMax])}]
+    incr rows
+    set found [keepout_over [list $x1 $y1 $x2 $y2] $keepouts {}]
+    if {$found ne ""} {
+      lappend covered [list $y2 $x1 $y1 $x2 {*}$found]
+    }
+  }
+}
+puts "gather band: $rows rows, [llength $covered] in a macro keep-out"
+if {[llength $covered] > 0} {
+  lassign [lindex [lsort -integer -decreasing -index 0 $covered] 0] y2 x1 y1 x2 inst area
+  fail "[llength $covered] of $rows rows of the gather band lie in macro keep-outs, the first [box_um [list $x1 $y1 $x2 $y2]] in the keep-out [box_um $area] of [$inst getName]"
+}
+if {$rows == 0 && [llength $boxes] > 0} {
+  fail "the gather band holds no row"
 }
 
 # pins by side, on the signal layers
-set sides {
-  west {fe_* sbus_in*}
-  east {sbus_out* ps_*}
-  north {desp0_* desp1_*}
-  south {s_axi_* clk axi_clk rst_n scan_*}
+set tech [$db getTech]
+set signal_layers {}
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= [[$tech findLayer $lowest] getRoutingLevel] && $level <= [[$tech findLayer $highest] getRoutingLevel] && $level > 0} {
+    lappend signal_layers [$layer getName]
+  }
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   set name [$bterm getName]
   set expected ""
-  dict for {side patterns} $sides {
+  dict for {side patterns} $targets::pin_sides {
     foreach pattern $patterns {
       if {$expected eq "" && [string match $pattern $name]} {
         set expected $side
@@ -227,8 +351,8 @@ foreach bterm [$block getBTerms] {
   if {$side ne $expected} {
     fail "pin $name is on the $side side, not $expected"
   }
-  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-    fail "pin $name is on $layer"
+  if {$layer ni $signal_layers} {
+    fail "pin $name is on $layer, not on $lowest to $highest"
   }
   if {$side eq "north" && [llength $buffers] == 2} {
     if {[$box xMin] < [[[lindex $buffers 0] getBBox] xMax] || [$box xMax] > [[[lindex $buffers 1] getBBox] xMin]} {
@@ -258,8 +382,13 @@ foreach group [$block getGroups] {
     }
   }
 }
-if {[dict size $lane_cells] < 2} {
-  fail "[dict size $lane_cells] lanes found by name"
+set named_lanes [lsort -integer -unique [lmap inst [$block getInsts] {
+  if {![regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} continue
+  set lane
+}]]
+puts "[llength $named_lanes] lanes found by name"
+if {[llength $named_lanes] != $targets::lanes} {
+  fail "[llength $named_lanes] lanes found by name, not $targets::lanes"
 }
 set bins {}
 set areas {}
@@ -460,6 +589,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chains 0
+set chain_clocks {}
 set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} continue
   $bterm getName
@@ -506,6 +636,8 @@ foreach input $inputs {
   }
   if {[dict size $clocks] != 1} {
     fail "chain from $input runs on the clocks [dict keys $clocks]"
+  } else {
+    dict incr chain_clocks [lindex [dict keys $clocks] 0]
   }
   puts "chain $input: $length flops on [dict keys $clocks]"
 }
@@ -518,6 +650,13 @@ if {$chains < int(ceil($total / 800.0))} {
   fail "$chains chains for $total flops"
 }
 puts "$total scan flops in $chains chains"
+foreach clock [lsort -unique [concat [dict keys $chain_clocks] [dict keys $targets::chains]]] {
+  set found [expr {[dict exists $chain_clocks $clock] ? [dict get $chain_clocks $clock] : 0}]
+  set expected [expr {[dict exists $targets::chains $clock] ? [dict get $targets::chains $clock] : 0}]
+  if {$found != $expected} {
+    fail "$found scan chains on $clock, not $expected"
+  }
+}
 
 # Spare cells, by cluster: the kinds and counts of the specification, every input
 # tied within the cluster (scan data, scan enable, clocks and the gate's enable
@@ -544,7 +683,7 @@ set spare_masters [dict create tiehi sg13g2_tiehi tielo sg13g2_tielo]
 foreach {kind master count} $spare_kinds {
   dict set spare_masters $kind $master
 }
-set spare_units {error 4 registers 4 core 3 scheduler 4 allocator 4 reduction 3 gather 2 cpich 2 writer 3 chip 2 bus 1 lane 16 grid 6}
+set spare_units $targets::spare_clusters
 set tie_limit 8
 set cluster_rows 4
 set cluster_width 40
@@ -804,25 +943,9 @@ foreach entry $spare_boxes {
 }
 
 # Reach: the distance from each named cell of a unit to the nearest cluster,
-# centre to centre and along the axes, as a wire would run. Each limit is the
-# distance measured on the placed layout of release 2.0, with a tenth added and
-# rounded up to 25 um. The delay-line cells stand in the channels, which hold no
-# spares.
-set reaches {
-  error {^u_error\.} 125
-  registers {^u_axi_regs\.} 325
-  core {^(u_core_regs\.|cf_rdata)} 325
-  scheduler {^u_sched\.} 250
-  allocator {^(u_tap_alloc\.|message)} 200
-  reduction {^u_reduce\.} 250
-  gather {^u_gather\.} 275
-  cpich {^u_writer\.u_cpich[01]\.} 125
-  writer {^(u_writer\.|beat_)} 300
-  {delay line} {^u_delay_line\.} 1075
-  {chip buffers} {^u_chip_buf[01]\.} 400
-  {searcher bus} {^u_sbus\.} 250
-  lanes {^g_lane\\?\[} 400
-}
+# centre to centre and along the axes, as a wire would run. The limits stand in
+# the targets.
+set reaches $targets::reaches
 proc nearest_cluster {x y centres} {
   set nearest Inf
   dict for {cluster centre} $centres {

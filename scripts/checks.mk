@@ -86,25 +86,80 @@ check-clock-slew-bad-input: $(CLOCK_SLEW_SPEF_SLOW)
 	grep -q 'not reached from a clock port' $(CHECKS)/clock_slew/bad/cut_tree.log
 	@echo "check-clock-slew-bad-input: the check failed on both bad inputs"
 
-# The floorplan check must fail on a placed layout with one spare cell taken
-# out, and on one with a spare cell moved onto a capture flop in a delay-line
-# channel.
-.PHONY: check-floorplan-bad-input
-check_floorplan = DEF=$(1) NETLIST=$(BUILD)/synth/ceq_top.v openroad -no_splash -exit scripts/check_floorplan.tcl > $(2) 2>&1
+# The floorplan check reads the flow's settings as make reads them for the
+# configuration (CONFIG_MK), and holds the placed design to the configuration's
+# targets (FLOORPLAN_TARGETS).
+FLOORPLAN_TARGETS ?= scripts/floorplan_targets.tcl
+FLOORPLAN_CHECKS = $(CHECKS)/floorplan
 
+floorplan_settings = mkdir -p $(FLOORPLAN_CHECKS) && \
+	$(MAKE) -s --no-print-directory -f scripts/print_settings.mk CONFIG_MK=$(CONFIG_MK) > $(FLOORPLAN_CHECKS)/settings.sh
+check_floorplan = (. $(FLOORPLAN_CHECKS)/settings.sh && DEF=$(1) NETLIST=$(BUILD)/synth/ceq_top.v FLOORPLAN_TARGETS=$(2) \
+	openroad -no_splash -exit scripts/check_floorplan.tcl)
+
+# The check must fail on a placed layout with one spare cell taken out, on one
+# with a spare cell moved onto a capture flop in a delay-line channel, on one
+# with chip buffer 0 moved west over the top of the gather band, where its
+# keep-out covers the mouth of the top delay-line channel, and on targets that
+# ask for one lane more.
+.PHONY: check-floorplan-bad-input
 check-floorplan-bad-input: $(BUILD)/place/placed.def
-	@mkdir -p $(CHECKS)/floorplan
+	$(floorplan_settings)
 	awk -v cell=spare_error0_nand1 '/^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } $$1 == "-" && $$2 == cell { next } \
-		{ gsub("[(] " cell " [A-Za-z0-9_]+ [)] ?", "") } 1' $< > $(CHECKS)/floorplan/spare_removed.def
-	! cmp -s $< $(CHECKS)/floorplan/spare_removed.def
-	! $(call check_floorplan,$(CHECKS)/floorplan/spare_removed.def,$(CHECKS)/floorplan/spare_removed.log)
-	grep -q '^FAIL spare cluster error0 has 1 cells of kind nand, not 2' $(CHECKS)/floorplan/spare_removed.log
+		{ gsub("[(] " cell " [A-Za-z0-9_]+ [)] ?", "") } 1' $< > $(FLOORPLAN_CHECKS)/spare_removed.def
+	! cmp -s $< $(FLOORPLAN_CHECKS)/spare_removed.def
+	! $(call check_floorplan,$(FLOORPLAN_CHECKS)/spare_removed.def,$(FLOORPLAN_TARGETS)) > $(FLOORPLAN_CHECKS)/spare_removed.log 2>&1
+	grep -q '^FAIL spare cluster error0 has 1 cells of kind nand, not 2' $(FLOORPLAN_CHECKS)/spare_removed.log
 	place=$$(awk '$$1 == "-" && $$2 ~ /^u_delay_line/ && / FIXED / { for (i = 1; i < NF; i++) if ($$i == "(") { print $$(i + 1), $$(i + 2); exit } }' $<); \
 	test -n "$$place"; \
 	awk -v cell=spare_error0_nand1 -v place="$$place" 'BEGIN { split(place, at, " ") } \
 		$$1 == "-" && $$2 == cell { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) = at[1]; $$(i + 2) = at[2]; break } } 1' \
-		$< > $(CHECKS)/floorplan/spare_in_channel.def
-	! cmp -s $< $(CHECKS)/floorplan/spare_in_channel.def
-	! $(call check_floorplan,$(CHECKS)/floorplan/spare_in_channel.def,$(CHECKS)/floorplan/spare_in_channel.log)
-	grep -q '^FAIL spare spare_error0_nand1 lies in the macro channel' $(CHECKS)/floorplan/spare_in_channel.log
-	@echo "check-floorplan-bad-input: the check failed on both bad inputs"
+		$< > $(FLOORPLAN_CHECKS)/spare_in_channel.def
+	! cmp -s $< $(FLOORPLAN_CHECKS)/spare_in_channel.def
+	! $(call check_floorplan,$(FLOORPLAN_CHECKS)/spare_in_channel.def,$(FLOORPLAN_TARGETS)) > $(FLOORPLAN_CHECKS)/spare_in_channel.log 2>&1
+	grep -q '^FAIL spare spare_error0_nand1 lies in the macro channel' $(FLOORPLAN_CHECKS)/spare_in_channel.log
+	awk 'function place(  j) { for (j = 1; j < NF; j++) if ($$j == "(") return j + 1 } \
+		NR == FNR && $$1 == "-" && $$2 == "gather" && $$3 == "(" { band = $$4 } \
+		NR == FNR && $$3 == "RM_IHPSG13_1P_64x64_c2_bm_bist" { i = place(); if ($$(i + 3) == "N" && $$(i + 1) > top) top = $$(i + 1) } \
+		NR == FNR { next } \
+		$$2 ~ /^u_chip_buf0\./ && $$3 == "RM_IHPSG13_2P_256x32_c2_bm_bist" { \
+			if (band == "" || top == "") exit 1; i = place(); $$i = band; if (top < $$(i + 1)) $$(i + 1) = top } 1' \
+		$< $< > $(FLOORPLAN_CHECKS)/buffer_on_band.def
+	! cmp -s $< $(FLOORPLAN_CHECKS)/buffer_on_band.def
+	! $(call check_floorplan,$(FLOORPLAN_CHECKS)/buffer_on_band.def,$(FLOORPLAN_TARGETS)) > $(FLOORPLAN_CHECKS)/buffer_on_band.log 2>&1
+	grep -q '^FAIL the mouth .* of the channel of .* lies in the keep-out .* of u_chip_buf0\.' $(FLOORPLAN_CHECKS)/buffer_on_band.log
+	grep -q '^FAIL [0-9]* of [0-9]* rows of the gather band lie in macro keep-outs, the first .* of u_chip_buf0\.' \
+		$(FLOORPLAN_CHECKS)/buffer_on_band.log
+	printf 'source %s\nset lanes [expr {$$lanes + 1}]\n' $(abspath $(FLOORPLAN_TARGETS)) > $(FLOORPLAN_CHECKS)/lane_more.tcl
+	! $(call check_floorplan,$<,$(FLOORPLAN_CHECKS)/lane_more.tcl) > $(FLOORPLAN_CHECKS)/lane_more.log 2>&1
+	grep -q '^FAIL [0-9]* lanes found by name, not [0-9]*$$' $(FLOORPLAN_CHECKS)/lane_more.log
+	@echo "check-floorplan-bad-input: the check failed on all four bad inputs"
+
+# The signal pins of a placed layout along each edge, in the order of the
+# reference layout's. The derivative's make names release 2.0's placed layout
+# as the reference.
+PIN_ORDER_REFERENCE ?= $(BUILD)/place/placed.def
+PIN_ORDER_DEF ?= $(BUILD)/place/placed.def
+
+.PHONY: check-pin-order check-pin-order-bad-input
+check-pin-order: $(PIN_ORDER_REFERENCE) $(PIN_ORDER_DEF)
+	$(PYTHON_EXE) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) $(PIN_ORDER_DEF)
+
+# The comparison must fail on a copy of the layout with two west pins swapped.
+check-pin-order-bad-input: $(PIN_ORDER_DEF)
+	@mkdir -p $(CHECKS)/pin_order
+	awk -v first='fe_data[0]' -v second='fe_data[63]' '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+		pins && $$1 == "-" { pin = $$2 } \
+		pins && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") { if (NR == FNR) place[pin] = $$0; \
+			else if (pin == first) $$0 = place[second]; else if (pin == second) $$0 = place[first] } \
+		NR == FNR { next } 1' $< $< > $(CHECKS)/pin_order/swapped.def
+	! cmp -s $< $(CHECKS)/pin_order/swapped.def
+	! $(PYTHON_EXE) scripts/compare_pin_order.py $< $(CHECKS)/pin_order/swapped.def > $(CHECKS)/pin_order/swapped.log 2>&1
+	grep -q '^FAIL order of the west edge differs' $(CHECKS)/pin_order/swapped.log
+	@echo "check-pin-order-bad-input: the comparison failed on the swapped pins"
+
+# The reference order that the derivative's pin step reads is release 2.0's.
+check-pin-order-list: $(BUILD)/place/placed.def flow/pin_order.txt
+	@mkdir -p $(CHECKS)/pin_order
+	$(PYTHON_EXE) scripts/compare_pin_order.py --list $< > $(CHECKS)/pin_order/list.txt
+	diff flow/pin_order.txt $(CHECKS)/pin_order/list.txt
