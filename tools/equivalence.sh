@@ -55,4 +55,21 @@ threads: 8
 budget_wall_s: 3600
 EOF
 
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+
+# the verdict in the project's words, for the checks that expect a difference
+python3 - report.json <<'EOF2' || status=1
+import json, sys
+report = json.load(open(sys.argv[1]))
+verdict = report.get("verdict")
+if verdict == "EQUIVALENT":
+    print("equivalence: the netlist equals the RTL")
+elif verdict == "NOT-EQUIVALENT":
+    print("equivalence: the netlist differs from the RTL: %s" % report.get("why", ""))
+    sys.exit(1)
+else:
+    print("equivalence: undecided (%s)" % verdict)
+    sys.exit(1)
+EOF2
+exit $status
