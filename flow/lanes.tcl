@@ -118,7 +118,7 @@ proc total_area {insts units} {
   return $area
 }
 
-# The lanes stand east of the gather band in two rows of eight, with the spine
+# The lanes stand east of the gather band in two rows (of eight at 16 lanes), with the spine
 # between the rows, below the capture rows of the chip buffers and above the
 # searcher bus corridor. During global placement the areas keep out every other
 # cell, so each lane is cut into bands of rows with one free row between them, where

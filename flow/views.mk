@@ -214,9 +214,9 @@ signoff: final
 	$(MAKE) --no-print-directory -k eco2-checks || echo "release 2.1 checks" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory eco2-model-insertion || echo "release 2.1 model insertion" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory lanes12-final || echo "release 2.2 layout" >> $(SIGNOFF_FAILURES)
-	$(LANES12_MAKE) views views-bad-spare-map || echo "release 2.2 views" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory lanes12-views || echo "release 2.2 views" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/ceq_top_lanes12.toml -j 8 || echo "signoff run ceq_top_lanes12" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k lanes12-checks || echo "release 2.2 checks" >> $(SIGNOFF_FAILURES)
-	$(LANES12_MAKE) report-insertion check-model-insertion || echo "release 2.2 model insertion" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory lanes12-model-insertion || echo "release 2.2 model insertion" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "make signoff: passed"

@@ -76,9 +76,22 @@ lanes12-bad-rtl: $(LANES12_SRC)/design.json $(BUILD)/place/placed.def $(BUILD)/f
 	grep -q '^equivalence: the netlist differs from the RTL' $(LANES12_BAD)/equivalence.log
 	@echo "lanes12-bad-rtl: the derivative's checks failed on a layout of the head's 16-lane RTL"
 
-# the project's own checks on the derivative's layout, as on release 2.0's,
-# with the floorplan check and the pin order against release 2.0
+# The project's own checks on the derivative's layout and sources: the
+# constraints' exceptions, the four-state and random-start runs of its RTL, a
+# shift through every chain, TopMetal2 spacing, clock-tree slew, the floorplan
+# check and the pin order against release 2.0. The formal proofs of the
+# accumulator and the saturation counts take their units from the head's RTL
+# and run for release 2.0 alone, not on the derivative's copy.
 .PHONY: lanes12-checks
 lanes12-checks: $(LANES12_SRC)/design.json
-	$(LANES12_MAKE) -k checks check-floorplan
+	$(LANES12_MAKE) -k check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew check-floorplan
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_REFERENCE=$(BUILD)/place/placed.def PIN_ORDER_DEF=$(LANES12)/place/placed.def
+
+# hand-off views of the derivative in a folder of their own, read back as
+# release 2.0's, and the timing models' clock-tree paths against the flat block
+.PHONY: lanes12-views lanes12-model-insertion
+lanes12-views: $(LANES12_SRC)/design.json
+	$(LANES12_MAKE) views views-bad-spare-map
+
+lanes12-model-insertion: $(LANES12_SRC)/design.json
+	$(LANES12_MAKE) report-insertion check-model-insertion
