@@ -57,7 +57,7 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # the outline of the derivative's first synthesis at 56 % and 1.6:1:
-# 2,336.64 x 1,470.42 um (3,435,862 um2)
+# 2,336.64 x 1,470.42 um (3,435,842 um2)
 [[goal]]
 figure = "die_width_um"
 max = 2336.7
@@ -65,3 +65,11 @@ max = 2336.7
 [[goal]]
 figure = "die_height_um"
 max = 1470.5
+
+# The first routed layout drew 104.01 mW on the sustained workload (run SO22),
+# a fifth less than 16 lanes. The goal holds the derivative to that figure
+# with 1 mW in hand, rounded to the milliwatt, so that a metal-only fix on it
+# has the same reserve as on release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 105
