@@ -196,9 +196,18 @@ ci: ci-layouts
 	$(MAKE) --no-print-directory test ci-flow check-floorplan check-floorplan-bad-input early check-release-2.0 \
 		lanes12-ci lanes12-bad-rtl
 
+# Each flow runs its stages one after the other, so the two are started as
+# separate makes rather than under one parallel make, whose job slots the
+# flow's own make would share out among a stage's steps.
 .PHONY: ci-layouts
 ci-layouts:
-	$(MAKE) --no-print-directory -j2 eco lanes12-layout
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory eco > $(BUILD)/ci_release_2_0.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory lanes12-layout > $(BUILD)/ci_lanes12.log 2>&1; derivative=$$?; \
+	wait $$release; release=$$?; \
+	tail -n 20 $(BUILD)/ci_release_2_0.log $(BUILD)/ci_lanes12.log; \
+	echo "ci-layouts: release 2.0 flow exit $$release, derivative flow exit $$derivative"; \
+	test $$release -eq 0 -a $$derivative -eq 0
 
 include scripts/checks.mk
 include formal/formal.mk
