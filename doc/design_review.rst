@@ -804,3 +804,262 @@ Two weaknesses were noted for the next metal-only release: the revision ties
 now hold one tie-high cell, so a revision that needs two high bits takes a
 spare cluster's tie-high net, and the busy-or-reset net of the read data
 logic is at the library's fanout limit of 8.
+
+Review of the release 2.2 plan
+------------------------------
+
+The first plan of release 2.2 laid out the 16-lane function of release 2.1
+in an outline 10 % smaller. One reviewer was given the requirements, the
+plan, and the specification, flow scripts and run records of releases 2.0
+and 2.1, and recomputed the plan's budgets. The review found five serious
+faults and three minor ones, and the plan was changed to a derivative at 12
+lanes and 56 % starting utilization (specification, "Release 2.2"). The rows
+stand against the changed plan. In the column Kind, a change is a fix made
+in the design, the flow or the text, a check is a test or run that measures
+the point or fails on the fault, an argument is a reason without such a
+test, and open marks what is still to be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 27 8 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Kind
+     - Cover
+   * - C1
+     - At 16 lanes the largest core that the chip's slot (3,588,000 um2 of
+       die) allows at 1.6:1 is 2,375.5 x 1,470.4 um (3,493,012 um2). The
+       cells and macros fill 62.5 to 63 % of it, and 56 % would admit only
+       1,359,641 um2 of synthesized cells, 14 % less than 16 lanes give. No
+       tie sharing or shorter wire removes synthesized area.
+     - serious
+     - The derivative is sized by ``LANES``: 12 lanes (192 taps) at 56 % and
+       1.6:1, in an outline that its own trial synthesis fixes.
+     - change, check
+     - Trial synthesis at 12 lanes, 76,336 cells and 1,876,231.5 um2 with the
+       macros (S02). The floorplan check with the derivative's targets:
+       55.95 % starting utilization, die 3,435,842 um2 within the slot (P03).
+   * - C2
+     - With chip buffer 1 flush east and the despreader pins' gap, chip
+       buffer 0's west edge lies 25.76 um east of the delay line, against the
+       113.5 um that the gather band needs with its keep-outs. The macro
+       script tests only for overlap, so chip buffer 0's keep-out covers the
+       top of the band and faces the mouth of the top pair's channel (about
+       210 nets). Release 2.0's north edge needs a core about 2,463 um wide.
+     - serious
+     - The north-west corner is derived again. The delay line is lowered
+       below chip buffer 0's keep-out and capture rows, and the corner above
+       it is a placement blockage. The floorplan check fails where a channel
+       mouth or a gather row lies in a macro keep-out.
+     - change, check
+     - The floorplan check on the placed derivative, seen to fail on a layout
+       with chip buffer 0 moved west over the gather band (``make
+       check-floorplan-bad-input``). Global route of the derivative ends with
+       no overflow (P03).
+   * - C3
+     - With the macros fixed, a 10 % smaller die shrinks the lane zone by
+       13 % to 1,484.6 x 1,307.9 um. Each lane's named cells then fill 88.8 %
+       of its banded rows at global placement, against the 76.4 % that routed
+       in release 2.0, and 81 % of its area after routing. An average over the
+       core does not show it.
+     - serious
+     - Density is budgeted by region (each lane, the gather band, the
+       reduction, the error unit and the south-west units) against release
+       2.0. In two rows of six each of the 12 lanes has more room.
+     - change, check
+     - Density by region at global placement and on the routed layout (P03,
+       R02). The lanes fill 67.6 to 69.0 % of their rows at global placement
+       against 72.7 to 74.7 % in release 2.0. Global route starts with 937
+       overflowing tracks against 2,343 and ends with none (P03).
+   * - C4
+     - The layout stages take the build folder's synthesis of the head's file
+       list, and equivalence proves the routed netlist against that same list.
+       CI never builds the patched synthesis, so a derivative at 16 lanes and
+       without the clip bits passes equivalence and every CI check.
+     - serious
+     - The derivative's floorplan depends on its own synthesis of the patched
+       copy at 12 lanes, and its equivalence takes that copy's file list.
+     - change, check
+     - ``make lanes12-bad-rtl`` in CI. On the layout of release 2.0, which is
+       built from the head's 16-lane RTL, the derivative's floorplan check
+       fails ("16 lanes found by name, not 12") and its equivalence finds
+       that the netlist differs from the RTL.
+   * - C5
+     - The floorplan check reads the die and core areas from the flow's make
+       files and fails outside 55.5 to 57 % utilization. On the derivative it
+       fails on the outline, and an outline added under a make conditional
+       would make its line parser keep the last value and fail release 2.0
+       instead.
+     - serious
+     - The derivative's outline and lane count stand in settings of its own.
+       The check reads the settings as make evaluates them for each
+       configuration and holds the layout to a targets file of that
+       configuration (outline, aspect, starting utilization, lane count,
+       spare clusters and reach).
+     - change, check
+     - The floorplan check passes on both layouts and fails on bad inputs of
+       each, among them one lane more than built and chip buffer 0 moved over
+       the gather band (``make check-floorplan-bad-input`` in both
+       configurations).
+   * - C6
+     - An outline of "about 2,396 x 1,498 um" is 1,208 um2 over the slot.
+     - minor
+     - Outlines are stated in rows and sites, from the derivative's own
+       synthesis.
+     - change
+     - The specification states the core as 383 rows of 4,826 sites
+       (section "Release 2.2").
+   * - C7
+     - A second layout and a second equivalence proof add about 10 minutes
+       to CI's 25.
+     - minor
+     - CI builds release 2.0 and the smaller derivative side by side at
+       pinned thread counts (8 and 7). The metal-only stage of release 2.1
+       moves from CI to ``make signoff``, and CI keeps the check that release
+       2.0's final DEF is the release's.
+     - change, open
+     - CI time (TBD).
+   * - C8
+     - The derivative carries spares for a metal-only fix, but is held only
+       to the specification's 134 mW.
+     - minor
+     - The derivative's configuration sets a power goal of its own, with 1 mW
+       between the goal and its first routed figure, as release 2.0 keeps
+       1 mW below the limit.
+     - change
+     - The power goal of 105 mW in the derivative's configuration, against
+       104.01 mW (SO22).
+
+Every fault led to a change. C1 to C5 are also covered by checks: the
+floorplan check and its bad inputs, ``make lanes12-bad-rtl``, and the
+density and global route figures of the derivative. C6 is a change of the
+text alone. C7 stays open until the CI time of the two layouts is measured,
+and C8 rests on the power goal that the configuration sets.
+
+Review of the derivative as placed
+----------------------------------
+
+One reviewer worked through the derivative's placed layout before routing,
+against the changed plan and release 2.0: the north-west corner, the
+regions, the pins, the spare clusters and the chains. The figures in the
+rows come from the placed layout and global route (P03) and, where a row
+names them, from the first routed layout (R02, SO22). The column Kind is
+used as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 22 8 27
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Kind
+     - Cover
+   * - F1
+     - The north-west corner is as planned. The delay line stands below chip
+       buffer 0's keep-out and capture rows, no channel mouth or gather row
+       lies in a keep-out, and the corner above the stack is a blockage.
+       This closes C2.
+     - none
+     - None needed.
+     - check
+     - The floorplan check on the placed derivative (P03).
+   * - F2
+     - The rows under the slit beside chip buffer 0 are cut, so the capture
+       registers of B_DOUT[0] to B_DOUT[3] stand 21 to 57 um from their pins
+       (x 802.56 to 824.64 um), where every other capture register is within
+       10 um. The worst placed path, B_DOUT[0] into its register, keeps
+       +0.375 ns against +0.398 ns for chip buffer 0 in release 2.0.
+     - minor
+     - None: the path keeps its slack, and sign-off times it.
+     - check
+     - Sign-off setup slack at the slow corner, +0.297 ns on the block's
+       worst path (SO22), so the capture path keeps at least that.
+   * - F3
+     - The south-west units lost 45 % of their rows and are about 70 % dense
+       at global placement, against 46.3 % in release 2.0. The AXI4-Lite
+       registers and part of the scheduler spill east. The junction of the
+       gather band with these units (x 775 to 900 um, y 279 to 419 um) is the
+       worst 100 um window at global route, with 71 to 83 overflow markers
+       against 11 to 25 in release 2.0.
+     - moderate
+     - None: the height that the lowered delay line takes was budgeted, and
+       the junction is judged at detailed routing.
+     - argument, check
+     - The budget by region, and +4.07 ns of setup slack on the AXI4-Lite
+       registers (P03). No router violation after detailed routing (R02).
+   * - F4
+     - The derivative's reach limits are measured on its own layout with a
+       tenth added, so they hold later builds to it but cannot fail on it.
+       The writer's reach of 312 um exceeds the 200 to 300 um on which the
+       planned cost of a spare (0.2 to 0.33 ns) rests, against the writer's
+       worst setup slack of +0.426 ns (SO22).
+     - moderate
+     - None yet.
+     - open
+     - Listed as a known weakness of release 2.2. The floorplan check holds
+       the writer to 350 um.
+   * - F5
+     - In the routed layout 8 cells of the searcher bus stand north of
+       y 400 um, up to y 1,425 um, where release 2.0 has none, because the
+       chains are stitched on the first placement, which has no pins.
+     - minor
+     - None: the bus paths keep positive slack, and the bus draws 6.58 mW
+       against 6.54 mW in release 2.0.
+     - argument
+     - Worst setup slack on the bus's registers +0.788 ns, against
+       +1.908 ns in release 2.0 (SO22, SO16). Listed as a known weakness of
+       release 2.2.
+   * - F6
+     - Spare cluster ``bus1`` stands in the despreader gap and ``writer3`` at
+       the mouth of channel 1.
+     - minor
+     - None: global route finds no overflow there, and release 2.0 had the
+       same pattern.
+     - argument
+     - Global route of the derivative (P03).
+   * - F7
+     - The lanes and the spine meet the fix of C3: lanes of 240.96 x 612.36 um
+       in two rows of six, lane cells at 69 % of their banded rows, and every
+       region but the south-west units less dense than in release 2.0.
+     - none
+     - None needed.
+     - check
+     - Density by region (P03, R02). The floorplan check holds 95 % of each
+       lane's named cells in its area.
+   * - F8
+     - The channel mouths and the pins are clean. The nearest keep-out to the
+       top mouth is 83.16 um above it. The 618 pins keep release 2.0's order.
+       The west edge holds 193 pins in 333 um, and its band of port buffers
+       is 74.5 % dense against 47.4 %, with each port on one cell within
+       28.2 um of its pin.
+     - none
+     - None needed.
+     - check
+     - The floorplan check and ``make check-pin-order`` (P03).
+   * - F9
+     - Repair buffers stand inside the channels, 164 to 213 cells a channel,
+       as in release 2.0 (174 to 222).
+     - none
+     - None: release 2.0 routed and signed off with them.
+     - argument
+     - Release 2.0 (SO16) and the derivative's route (R02).
+   * - F10
+     - Scan connections are longer than in release 2.0: 42 over 1 mm against
+       24, and 58.6 um on average against 46.9 um, since the chains are
+       stitched on the first placement.
+     - minor
+     - None: the connections are timed in the shift mode at sign-off.
+     - argument
+     - Sign-off timing of both modes (SO22). Listed as a known weakness of
+       release 2.2.
+
+F1, F7 and F8 confirm the plan, and checks cover them. F2 is covered by the
+sign-off timing. F3, F5, F6, F9 and F10 rest on arguments with the figures
+above. F3 also waits for the router's count after detailed routing, and F5
+for the slack of the bus paths. F4 remains open. F4, F5 and F10 are listed as
+known weaknesses of release 2.2.

@@ -2,8 +2,10 @@ Muscadine-CEQ integration notes
 ===============================
 
 ``ceq_top`` is the sparse-tap adaptive chip equalizer as one hard macro on IHP
-SG13G2. Its die is 2,517.7 x 1,583.6 um, and it runs its core at 155 MHz and
-its AXI4-Lite registers at 77.5 MHz. It holds eight
+SG13G2. It runs its core at 155 MHz and its AXI4-Lite registers at
+77.5 MHz. Releases 2.0 and 2.1 have 16 lanes and a die of 2,517.7 x
+1,583.6 um, and release 2.2 has 12 lanes and a die of 2,336.64 x
+1,470.42 um. It holds eight
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` delay-line memories and two
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` chip buffers, whose BIST ports are tied
 off inside the block and cannot be reached from the pins. The ports, the
@@ -20,8 +22,27 @@ from the final stage of the layout, and ``make eco2-views`` those of release
 signoff`` writes both sets and reads them back along with the other checks.
 Release 2.1 delivers the same files as release 2.0, its spare map marking the
 spares that its fix uses, and a list of the masks it changes
-(``ceq_top_masks.txt``). Releases 1.0, 1.1 and 1.2 rebuild from their own
-commits (9a085f7, 81c978c and 210e579).
+(``ceq_top_masks.txt``). ``make lanes12-views`` writes the views of release
+2.2, the twelve-lane derivative, into ``build/lanes12/views/``, and ``make
+signoff`` writes and reads back that set too. Releases 1.0, 1.1 and 1.2
+rebuild from their own commits (9a085f7, 81c978c and 210e579).
+
+Every set names the module and the LEF macro ``ceq_top``, and the timing
+models keep the same library names, so the file names do not tell the sets
+apart. The chip must take the set whose lane count and outline it plans for:
+
+======================== ============ ====== ==========================
+Folder                   Release      Lanes  Die (um)
+======================== ============ ====== ==========================
+``build/views/``         2.0          16     2,517.7 x 1,583.6
+``build/eco2/views/``    2.1          16     2,517.7 x 1,583.6
+``build/lanes12/views/`` 2.2          12     2,336.64 x 1,470.42
+======================== ============ ====== ==========================
+
+The die of release 2.2 is 3,435,842 um2, within the chip's slot for the
+derivative of 3,588,000 um2 at an aspect of 1.58 to 1.62. Release 2.2 delivers
+the same files as release 2.0, with no mask list, because it is a new layout
+of every layer.
 
 ====================== ============== ======================= ==========================================
 File                   View           Corner or mode          Content
@@ -60,7 +81,8 @@ procedure of the sign-off command.
 
 Each view is read back in ``make views``, in a session of its own, and the
 target fails when a read-back fails (run V01). On the views of release 2.0
-every read-back passes (SO16), and so on those of release 2.1 (SO20).
+every read-back passes (SO16), and so on those of release 2.1 (SO20) and
+release 2.2 (I04).
 
 ============== =====================================================================
 View           Read-back
@@ -99,7 +121,10 @@ oxide model and ratios (323 inputs), and every output carries
 ``ANTENNADIFFAREA`` (274 outputs). The router inserted no antenna diode in
 release 2.0, so no input carries a diffusion area. The 21 inputs that the
 block ignores (``ps_data[31:15]``, ``s_axi_araddr[1:0]``,
-``s_axi_awaddr[1:0]``) carry no figure (SO16).
+``s_axi_awaddr[1:0]``) carry no figure (SO16). The abstract of release 2.2
+carries the same figures on the same ports. Its router inserted one antenna
+diode, on a net inside the block, so no input carries a diffusion area there
+either (I04).
 
 The timing models carry no clock uncertainty, and their clock-to-output arcs
 carry no derate, while the setup and hold arcs of the inputs include the
@@ -117,7 +142,12 @@ port's setup and hold stay within 10 ps of the flat block (at most 1.7 ps),
 so the chip needs no extra margin at the inputs. The clock ports keep their
 trees and show 0.0151 pF (``clk``) and 0.0070 pF (``axi_clk``) at the slow
 corner (SO16). Paths between ``clk`` and ``axi_clk`` lie inside the block and
-are not in the models (see Clocks).
+are not in the models (see Clocks). These figures are those of release 2.0.
+In release 2.2 every data port's first cell lies within 28.2 um of its pin
+(P03). Its models give no data input more than 0.0084 pF at the slow corner
+(0.0075 pF at the fast one), and with the drivers attached every port's setup
+and hold stay within 3.0 ps of the flat block. Its clock ports show 0.0163 pF
+(``clk``) and 0.0074 pF (``axi_clk``) at the slow corner (I04).
 
 Spare map
 ~~~~~~~~~
@@ -168,6 +198,10 @@ tie net to the signals that it needs and connects its open output. A fix that
 uses the flops connects their D and, as the enable, the gate's GATE, and
 leaves their clock and scan connections as they are.
 
+The map of release 2.2 has 1,300 rows, the 26 cells of each of its 50
+clusters, and marks none ``used``. Its clusters follow the plan of release
+2.0 at 12 lanes (specification, section "Release 2.2").
+
 The map of release 2.1 marks 24 cells ``used``: in ``core0``, ``allocator1``,
 ``error0``, ``error1`` and ``registers0`` (run E06). 98 signal pins of the
 spare cells are covered by wires of release 2.0 and cannot be reached without
@@ -195,9 +229,14 @@ the chip's timing is run again with the new models.
 
 A metal-only release raises the revision in ID [15:8], by moving connections
 of the eight tie cells that drive it. Software tells the releases apart by
-reading ID at address 0x0000, which reads 0xCE01_0110 in release 2.0 and
-0xCE01_0210 in release 2.1 at 16 lanes (specification, sections "Spare cells" and "Release 2.0", and interface
-document, section "Release history").
+reading ID at address 0x0000, which reads 0xCE01_0110 in release 2.0,
+0xCE01_0210 in release 2.1 and 0xCE01_020C in release 2.2 (specification,
+sections "Spare cells" and "Release 2.0", and interface document, section
+"Release history").
+
+Release 2.2 carries spare cells of its own, so a metal-only release of it
+would be made on its base layers in the same way and would keep its outline,
+pins and abstract. None has been made.
 
 Pins
 ----
@@ -206,32 +245,42 @@ The 618 signal pins are 0.2 um wide and reach 0.72 um into the die from its
 edge. Pins on the north and south edges are on Metal2, at least 0.96 um
 apart, and pins on the west and east edges are on Metal3, at least 0.84 um
 apart. Positions are pin centres from the die's lower left corner, taken from
-the hand-off DEF of release 2.0 (SO16). The pin placer orders the pins within
-each span, so the bits of a bus are not in index order, and the LEF gives the
-place of every pin.
+the hand-off DEF of release 2.0 (SO16) and that of release 2.2 (I04). The pin
+placer orders the pins within each span, so the bits of a bus are not in
+index order, and the LEF gives the place of every pin.
 
-====== ====== ============================================= ============================
-Edge   Layer  Ports                                         Position (um)
-====== ====== ============================================= ============================
-west   Metal3 ``sbus_in[127:0]``                            y 12.18 to 118.86
-west   Metal3 ``fe_valid``, ``fe_data[63:0]``               y 227.22 to 567.42
-east   Metal3 ``sbus_out[127:0]``                           y 11.34 to 118.02
-east   Metal3 ``ps_valid``, ``ps_data[14:0]``               y 226.38 to 239.82
-east   Metal3 ``ps_ready``                                  y 238.98
-east   Metal3 ``ps_data[31:15]`` (reserved, ignored)        y 1,396.50 to 1,420.86
-north  Metal2 ``desp0_*`` (50 pins)                         x 1,652.64 to 1,724.64
-north  Metal2 ``desp1_*`` (50 pins)                         x 1,740.96 to 1,796.64
-south  Metal2 ``s_axi_*`` and ``s_axi_aresetn``             x 2.40 to 1,254.24
-south  Metal2 ``rst_n``, ``clk``, ``axi_clk``               x 1,255.20, 1,256.16, 1,257.12
-south  Metal2 ``scan_en``                                   x 1,260.96
-south  Metal2 ``scan_in[21:0]``, ``scan_out[21:0]``         x 12.00 to 2,492.64, spread
-====== ====== ============================================= ============================
+Release 2.2 has the same 618 pins, with the same shapes and layers, on the
+same edges as release 2.0, and along each edge they come in the same order.
+Their positions differ, because the pins are placed on the smaller outline
+and only their order is taken from release 2.0. A chip that moves from one
+lane count to the other therefore keeps the order of its wires to the block
+but not their places.
+
+====== ====== ============================================= ============================ ============================
+Edge   Layer  Ports                                         Release 2.0 (um)             Release 2.2 (um)
+====== ====== ============================================= ============================ ============================
+west   Metal3 ``sbus_in[127:0]``                            y 12.18 to 118.86            y 12.18 to 226.38
+west   Metal3 ``fe_valid``, ``fe_data[63:0]``               y 227.22 to 567.42           y 227.22 to 344.82
+east   Metal3 ``sbus_out[127:0]``                           y 11.34 to 118.02            y 11.34 to 225.54
+east   Metal3 ``ps_valid``, ``ps_data[14:0]``               y 226.38 to 239.82           y 226.38 to 239.82
+east   Metal3 ``ps_ready``                                  y 238.98                     y 238.98
+east   Metal3 ``ps_data[31:15]`` (reserved, ignored)        y 1,396.50 to 1,420.86       y 240.66 to 1,310.82
+north  Metal2 ``desp0_*`` (50 pins)                         x 1,652.64 to 1,724.64       x 1,472.16 to 1,543.20
+north  Metal2 ``desp1_*`` (50 pins)                         x 1,740.96 to 1,796.64       x 1,568.16 to 1,615.20
+south  Metal2 ``s_axi_*`` and ``s_axi_aresetn``             x 2.40 to 1,254.24           x 2.40 to 1,162.08
+south  Metal2 ``rst_n``, ``clk``, ``axi_clk``               x 1,255.20, 1,256.16,        x 1,163.04, 1,164.00,
+                                                            1,257.12                     1,164.96
+south  Metal2 ``scan_en``                                   x 1,260.96                   x 1,165.92
+south  Metal2 ``scan_in[21:0]``, ``scan_out[21:0]``         x 12.00 to 2,492.64, spread  x 39.84 to 2,312.16, spread
+====== ====== ============================================= ============================ ============================
 
 The searcher sample bus enters and leaves at the same height, along the
 corridor in the south band. The despreader pins lie in the gap between the two
 chip buffers, each port on the side of its own buffer. The scan pins are
 spread along the south edge, between the AXI4-Lite pins and east of the clock
-pins.
+pins. In release 2.2 the reserved ``ps_data[31:15]`` pins stand in three
+groups, at y 240.66 to 242.34, 1,291.50 to 1,295.70 and 1,304.94 to
+1,310.82 um.
 
 Every input is captured in a register at the block edge and every output
 comes from a register (interface document, section "Ports"). The budgets that
@@ -311,6 +360,32 @@ hand-off driver the models agree with the insertion report within 0.9 ps,
 once the driver's own delay into the net of the pin is taken off, which is
 19.6 ps (``clk``) and 9.0 ps (``axi_clk``) at the slow corner (I03).
 
+Release 2.2 has clock trees of its own, built by the same flow on its
+layout. ``make lanes12-model-insertion`` measures them in the same way on its
+routed database and compares its timing models with the flat block (run
+I04):
+
+=========== ===================== ======= ====== ======= ======= =======
+Clock       Sinks                 Count   Corner Min     Mean    Max
+=========== ===================== ======= ====== ======= ======= =======
+``clk``     flops                 13,563  slow   1.742   1.856   2.020
+``clk``     memory clock pins     12      slow   1.749   1.846   1.919
+``axi_clk`` flops                 236     slow   1.752   1.798   1.832
+``clk``     flops                 13,563  fast   0.697   0.758   0.885
+``clk``     memory clock pins     12      fast   0.717   0.760   0.794
+``axi_clk`` flops                 236     fast   0.750   0.771   0.788
+=========== ===================== ======= ====== ======= ======= =======
+
+The flops include 184 spare flops on ``clk`` and 16 on ``axi_clk``. The mean
+arrivals of the two trees are 0.058 ns apart at the slow corner, where the
+``axi_clk`` tree ends first, and 0.013 ns apart at the fast corner, where it
+ends last. Every value of the models' clock tree tables lies within 0.01 ps of
+the flat block at both corners. At the slew of the hand-off driver the models
+agree with the insertion report within 1.2 ps, once the driver's delay into
+the net of the pin is taken off, which is 21.1 ps (``clk``) and 9.5 ps
+(``axi_clk``) at the slow corner. A chip that takes release 2.2 balances its
+tree to these figures, not to those of release 2.0.
+
 In scan shift both clocks run at 25 MHz, in phase, within the same 0.15 ns
 at the pins.
 
@@ -354,12 +429,31 @@ grid connects to the straps from TopMetal2 through TopVia2, anywhere along
 their length. A 2.2 um strap holds one column of TopVia2 cuts with the kit's
 enclosure. The block draws nothing on TopVia2 or TopMetal2.
 
+Release 2.2 has the same grid on its smaller core, with the same layers,
+widths and pitch:
+
+====== ========= ====== ========== ============== =========== ===================
+Net    Layer     Straps Width (um) First x (um)   Pitch (um)  Extent, y (um)
+====== ========= ====== ========== ============== =========== ===================
+VSS    TopMetal1 31     2.2        28.98          75.6        10.71 to 1,459.30
+VDD    TopMetal1 30     2.2        66.78          75.6        11.12 to 1,459.30
+====== ========= ====== ========== ============== =========== ===================
+
+The last straps are at x = 2,296.98 um (VSS) and 2,259.18 um (VDD), and 12
+VDD straps reach up to y = 1,459.71 um (I04).
+
 The block draws 131.5 mW on the sustained workload at the typical corner, or
 about 110 mA per rail at 1.2 V. Its static drop is 1.73 mV on VSS, which is
 0.14% of the supply, and 1.34 mV on VDD (SO16). That analysis holds every
 strap at the supply along its whole length, so the chip's drop down to the
 straps adds to it, and the chip's grid must feed every strap. A metal-only
 release may draw more, up to the specification's limit of 134 mW.
+
+Release 2.2 draws 104.01 mW on the sustained workload at the typical corner
+(SO22), 20.9% less than release 2.0, or about 87 mA per rail. Its static
+drop is 1.25 mV on VSS and 1.62 mV on VDD (SO22), measured in the same
+way. Its configuration holds it to a power goal of 105 mW, so that a
+metal-only release of it has about 1 mW in hand.
 
 TopMetal2 and fill
 ------------------
@@ -384,23 +478,27 @@ Scan
 ----
 
 Every register is on one of 22 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``, each chain within one clock. The chains hold 17,021
-registers, the 216 spare flops included, and every chain shifts through in
-the scan check on the routed netlist (``make check-scan``, SO16).
+``scan_out[i]``, each chain within one clock, in every release. In release
+2.0 the chains hold 17,021 registers, the 216 spare flops included, and every
+chain shifts through in the scan check on the routed netlist (``make
+check-scan``, SO16). In release 2.2 they hold 13,799 registers, the 200
+spare flops included (P03), and every chain shifts through in the scan check
+on its routed netlist (``make lanes12-checks`` on the layout of R02).
 
-===================== ========= ====================================
-Chains                Clock     Registers
-===================== ========= ====================================
-0, 2 to 21            clk       16,785 in all, 800 in chains 4, 7,
-                                11, 14, 18 and 21 and 799 in the others
-1                     axi_clk   236
-===================== ========= ====================================
+===================== ========= ====================================== ======================================
+Chains                Clock     Release 2.0                            Release 2.2
+===================== ========= ====================================== ======================================
+0, 2 to 21            clk       16,785 in all, 800 in chains 4, 7,     13,563 in all, 645 in chains 0, 8
+                                11, 14, 18 and 21 and 799 in the       and 15 and 646 in the others
+                                others
+1                     axi_clk   236                                    236
+===================== ========= ====================================== ======================================
 
 The chains shift on the rising edge with ``scan_en`` high. The longest chain
-needs 800 shift cycles. The hand-off DEF has no scan chain section, so the
-order of each chain follows from the netlist. Every clock gate, the spare
-gates included, takes its test enable from ``scan_en``, so all gates are open
-in shift.
+needs 800 shift cycles in release 2.0 and 646 in release 2.2. The hand-off DEF
+has no scan chain section, so the order of each chain follows from the
+netlist. Every clock gate, the spare gates included, takes its test enable
+from ``scan_en``, so all gates are open in shift.
 
 ``scan_en`` is 0 in functional mode. Sign-off holds it constant in both
 modes, so its change between shift and capture is not timed there. The
@@ -412,7 +510,10 @@ and 9.696 ns after the pin at the slow corner, and between 0.287 and
 time that the timing models give, and within the first half of the period
 after a clock edge, therefore settles before the next edge. Because it can
 take longer than one period of the core clock, ``scan_en`` must not change
-between two capture pulses at 155 MHz.
+between two capture pulses at 155 MHz. On the routed layout of release 2.2
+``scan_en`` reaches the scan enables of its 13,799 registers and 335 clock
+gates between 0.917 and 9.403 ns after the pin at the slow corner, and between
+0.335 and 3.667 ns at the fast corner (I04).
 
 Not checked
 -----------
@@ -420,13 +521,13 @@ Not checked
 The kit's density rules were not run on the block. It draws no fill, and the
 rules are judged on the chip with its fill. The sign-off runs leave the kit's
 extra DRC rules out at this size, and they ran on the layouts of release 2.0
-(D04) and 2.1 (D05) on their own.
+(D04), 2.1 (D05) and 2.2 (D06, (TBD)) on their own.
 
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.
 
-Glitch power is not in the power figure of SO16, because the activity of the
-workload comes from a simulation without cell delays.
+Glitch power is not in the power figures of SO16 and SO22, because the
+activity of the workload comes from a simulation without cell delays.
 
 The fix of release 2.1 was not timed at the typical corner on its own (the
 sign-off run times all three), and the kit's stricter antenna deck was not

@@ -15,13 +15,16 @@ change.
 Parameters
 ----------
 
-============= ======= ==================================================
-Parameter     Default Meaning
-============= ======= ==================================================
-``LANES``     16      Taps of a cluster, and MAC lanes (6 to 16)
-============= ======= ==================================================
+============= ======= =========== ==============================================
+Parameter     Default Release 2.2 Meaning
+============= ======= =========== ==============================================
+``LANES``     16      12          Taps of a cluster, and MAC lanes (6 to 16)
+============= ======= =========== ==============================================
 
-The scan chain count is fixed by the ports below.
+Releases 1.0 to 2.1 are built with the default. Release 2.2 is built with 12
+lanes, so each cluster has taps 0 to 11, and ID [7:0] gives the value. The
+rest of this document holds at either lane count. The scan chain count is
+fixed by the ports below, and is the same in every release.
 
 Ports
 -----
@@ -287,7 +290,7 @@ for the core.
 Register         Bits       Field
 ================ ========== ================================================
 ID               [7:0]      LANES
-ID               [15:8]     Revision, 2 in release 2.1 (see "Release history")
+ID               [15:8]     Revision, 2 in releases 2.1 and 2.2 (see "Release history")
 ID               [31:16]    0xCE01
 CTRL             [0]        ADAPT0, carrier 0 coefficient updates enabled
 CTRL             [1]        ADAPT1, carrier 1 coefficient updates enabled
@@ -315,8 +318,9 @@ COEF             [31:16]    Q of coefficient (k, j), two's complement
 ================ ========== ================================================
 
 Unlisted bits read as 0 and are ignored on writes. COEF addresses with j of
-LANES or more are unused. Coefficient (k, j) is tap j of cluster k, held in
-lane j.
+LANES or more are unused, so an access to one is answered SLVERR and a read
+gives 0. In release 2.2 these are the addresses with j of 12 to 15.
+Coefficient (k, j) is tap j of cluster k, held in lane j.
 
 Saturation counts
 ~~~~~~~~~~~~~~~~~
@@ -407,11 +411,12 @@ schedule
 Release history
 ---------------
 
-The ports, the timing at the ports, the chips and the coefficients are the
-same in every release. The register map changed twice: release 1.2 added SAT,
-and release 2.1 added CLIP0 and CLIP1 to STATUS. ID [15:8] holds the
-revision, so that software can tell the releases apart. This document
-describes release 2.1.
+The ports and the timing at the ports are the same in every release, and so
+are the chips and the coefficients at the same lane count. The register map
+changed twice: release 1.2 added SAT, and release 2.1 added CLIP0 and CLIP1
+to STATUS. ID [15:8] holds the revision and ID [7:0] the lane count, so that
+software can tell the releases apart. This document describes releases 2.1
+and 2.2.
 
 ======= ======== ==============================================================
 Release Revision Change at the ports and registers
@@ -428,13 +433,17 @@ Release Revision Change at the ports and registers
                  to 2.0 these bits read 0 and a write of 1 to them had no
                  effect. Release 2.1 is made in the metal layers of release 2.0
                  alone.
+2.2     2        None in the register map, which is that of release 2.1, so the
+                 revision stays 2. Release 2.2 is a new layout of the function
+                 of release 2.1 with 12 lanes, which ID [7:0] shows. COEF
+                 addresses with j of 12 to 15 are unused.
 ======= ======== ==============================================================
 
 ID reads 0xCE01_00\ *LANES* at revision 0, 0xCE01_01\ *LANES* at revision 1
 and 0xCE01_02\ *LANES* at revision 2, so release 2.0 reads 0xCE01_0110 at 16
-lanes, as release 1.2 does, and release 2.1 reads 0xCE01_0210. Every release
-that changes the metal layers of release 2.0 alone (a metal-only release)
-raises the revision.
+lanes, as release 1.2 does, release 2.1 reads 0xCE01_0210 and release 2.2
+reads 0xCE01_020C. Every release that changes the metal layers of a base
+release alone (a metal-only release) raises the revision.
 
 Masks of a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,6 +453,10 @@ and orientation, and changes only masks among Metal1 to Metal4 and Via1 to
 Via3. The die outline, the pins and their order, and the abstract (LEF) stay
 those of release 2.0, so the chip's floorplan and its routing over the block
 need no change.
+
+Release 2.2 carries spare cells of its own, so a metal-only release of the
+derivative would keep the cells, the outline, the pins and the abstract of
+release 2.2 in the same way. None has been made.
 
 ========================== =============== ======================
 Masks                      GDS layers      Metal-only release

@@ -7,8 +7,10 @@ with 16 clusters of ``LANES`` half-chip taps, adapts the taps by normalized LMS
 against the CPICH, and writes one equalized chip per carrier per chip interval
 into two chip buffers that the despreader reads. It is one hard macro,
 ``ceq_top``, on IHP SG13G2, with a core clock of 155 MHz (6.4516 ns) and an
-AXI4-Lite register clock of 77.5 MHz. Ports, registers and the timing seen at
-the ports are given in the interface document.
+AXI4-Lite register clock of 77.5 MHz. Releases 1.0 to 2.1 are built with 16
+lanes. Release 2.2 is a derivative with 12 lanes in an outline of its own
+(section "Release 2.2"). Ports, registers and the timing seen at the ports are
+given in the interface document.
 
 Structure
 ---------
@@ -481,6 +483,11 @@ chain, with one clock in each chain. Release 2.0 has 16,785 registers on
 ``axi_clk`` chain 564 (run SP01). A further spare register on ``clk`` beyond
 those 15 needs another scan port in the RTL.
 
+Release 2.2 keeps the 22 scan ports at 12 lanes. It has 13,563 registers on
+``clk`` (184 of them spare) in 21 chains of 645 or 646, and 236 on
+``axi_clk`` (16 spare) in one chain, so its ``clk`` chains have 3,237 places
+left (run P03).
+
 Floorplan
 ---------
 
@@ -492,7 +499,10 @@ macros take 2,182,456 um2 and the core needs 3,897,243 um2, which is 2,497.1
 x 1,560.7 um at 1.6:1. Snapped to the rows and sites this is a core of
 2,496.5 x 1,557.4 um (56.1%) and, with the margin for the supply rings' pins,
 a die of 2,517.7 x 1,583.6 um (3,987,120 um2). This die outline is fixed at
-RTL freeze.
+RTL freeze and holds for every release at 16 lanes. Release 2.2 derives an
+outline of its own in the same way from its synthesis at 12 lanes, and its
+floorplan is derived again by the same scripts (section "Release 2.2"). The
+figures of this section are those of the 16-lane layout.
 
 The delay-line macros are in the north-west corner, in four pairs. In each
 pair the upper macro faces south and the lower one is mirrored to face north,
@@ -518,8 +528,8 @@ the scheduler's and the register block's broadcasts) belong to no lane. The
 reduction and the error unit take the rest of the fan-in of their registers
 that feeds no other unit.
 
-Lane j stands in row j div 8 (row 0 north of the spine) and column j mod 8,
-counted from the gather band:
+At 16 lanes, lane j stands in row j div 8 (row 0 north of the spine) and
+column j mod 8, counted from the gather band:
 
 ================ ============================================================
 Item             Value
@@ -581,7 +591,9 @@ layers alone. They stand in clusters, and every cluster holds the same cells,
 chosen for what a fix of this design needs: register bits with reset and
 scan, an enable for them, small gates for control logic, a strong buffer for
 a long wire, and antenna diodes, so that a fix never needs a new cell for an
-antenna repair.
+antenna repair. Release 2.2 carries the same clusters by the same plan, 50 of
+them at 12 lanes (section "Release 2.2"). The figures below are those of
+release 2.0.
 
 ====================== ===== ========== ==============================================
 Cell                   Count Area (um2) Use in a fix
@@ -616,7 +628,7 @@ The outputs of the logic cells are left open.
 Clusters
 ~~~~~~~~
 
-The block has 54 clusters: 1,404 cells, 216 flops and 25,866 um2, which is
+Release 2.0 has 54 clusters: 1,404 cells, 216 flops and 25,866 um2, which is
 1.2 % of the 2.18 mm2 of standard cells of the final layout, 1.6 %
 of the 1.59 mm2 that synthesis gives. The clusters
 follow the data flow. Control logic changes most often, so the clusters are
@@ -745,11 +757,11 @@ spare.
 
 The distance is measured on the placed layout from the centre of each named
 cell of a unit to the centre of the nearest cluster, along the axes. The
-floorplan check holds each unit to the distance measured here with a tenth
-added, rounded up to 25 um: error unit 125 um, AXI4-Lite registers 325, core
-registers 325, scheduler 250, tap allocator 200, reduction 250, gather 275,
-CPICH units 125, writer 300, delay line 1,075, chip buffers 400, searcher bus
-250 and lanes 400. The delay line's capture flops stand in the channels,
+floorplan check holds each unit of release 2.0 to the distance measured here
+with a tenth added, rounded up to 25 um: error unit 125 um, AXI4-Lite
+registers 325, core registers 325, scheduler 250, tap allocator 200,
+reduction 250, gather 275, CPICH units 125, writer 300, delay line 1,075,
+chip buffers 400, searcher bus 250 and lanes 400. The delay line's capture flops stand in the channels,
 which hold no spare cell, so a fix there reaches a cluster at the channel
 mouths, up to 964 um away.
 
@@ -891,7 +903,10 @@ a failing test, and the die outline above stays as it is. Release 1.1 changed
 the RTL to gate the read pipeline and hold the coefficient write data
 (section "Clock gating"), and release 2.0 takes in the saturation counts and
 the revision of release 1.2. Release 2.1 leaves the RTL of release 2.0 as it
-is and states its change as a patch (section "Release 2.1").
+is and states its change as a patch (section "Release 2.1"). Release 2.2
+leaves that RTL as it is too. Its lane count and the stimulus of one test
+case are patches applied after those of release 2.1, and its outline follows
+from its own synthesis (section "Release 2.2").
 
 Release 1.2
 -----------
@@ -1038,3 +1053,310 @@ Masks changed                                        6 (E06)
 The figures of release 2.1 come from runs SO19 and E06. The fix costs 2.7 uW
 on the sustained workload, and the masks it changes are Via1, Metal2, Via2,
 Metal3, Via3 and Metal4.
+
+Release 2.2
+-----------
+
+Release 2.2 is a derivative of the block for a handset that needs no more
+than 192 taps. It has the function of release 2.1 at ``LANES`` = 12, so each
+of the 16 clusters has 12 taps, in a smaller outline and at lower power. It
+is a new layout made by the flow from synthesis on, not a change of an older
+database. Releases 2.0 and 2.1 stay current at 16 lanes, and the same head
+rebuilds both unchanged, so the final DEF of release 2.0 stays that of its
+release.
+
+Sources
+~~~~~~~
+
+The derivative is built from the head's files with the patches of release
+2.1 (``eco/eco2/``) applied and then those of ``lanes12/``, in a copy that
+``make lanes12-src`` writes to the build folder. ``lanes12/lanes.patch`` sets
+``LANES`` to 12 in the top module, the testbench and the model.
+``lanes12/saturation.patch`` changes the stimulus of the testbench's
+saturation case. The copy's model then generates the vectors of every case
+at 12 lanes. The RTL, testbench and vectors of the head and the patches of
+release 2.1 stay as they are.
+
+The saturation case drives strong input on each carrier in turn and requires
+that more than 20 % and less than 90 % of the chips of each strong stretch
+are clipped, and that none of the last 40 chips is. With the stimulus of 16
+lanes the case fails its own limits at 12 lanes: carrier 1 clips on 29 of the
+180 chips of its strong stretch, under 20 %, and its last clipped chip falls
+within the last 40 chips. The patch keeps the case's 16-lane gain, with a
+coefficient magnitude of 4000 x 16 / ``LANES`` (5,333 at 12 lanes), and runs
+the closing stretch 46 beats longer (400 beats instead of 354). Every check
+of the case stays.
+
+The derivative's stages run by the same make rules and scripts as release
+2.0, in a build folder of their own, with the settings of
+``flow/lanes12.mk``, which includes those of release 2.0 and sets what
+differs (``make lanes12-synth`` to ``make lanes12-final``). The scripts find
+their objects by query and derive their figures from the core and the lane
+count, so no script is copied for the derivative.
+
+Outline
+~~~~~~~
+
+Trial synthesis of the patched copy at 12 lanes, with the settings of
+release 2.0, gives 76,336 cells (the ten macros included), 13,599 registers
+(13,379 on ``clk`` and 220 on ``axi_clk``) and 1,876,231.5 um2, of which the
+cells take 1,279,785 um2 and the macros 596,446 um2. Synthesis estimates a
+setup slack of +0.18 ns. With the same settings, the patched RTL of release
+2.1 at 16 lanes gives 96,633 cells, 16,807 registers and 2,203,707.8 um2
+(run S02).
+
+The outline follows from that area at 56 % starting utilization and 1.6:1,
+in whole rows of 3.78 um and sites of 0.48 um:
+
+============================= ==============================================
+Step                          Value
+============================= ==============================================
+Core at 56 %                  1,876,231.5 / 0.56 = 3,350,413 um2
+Core at 1.6:1                 2,315.3 x 1,447.1 um
+Height                        383 rows, 1,447.74 um
+Width                         4,826 sites, 2,316.48 um (1.6 times the
+                              height, to the nearest site)
+Core                          3,353,661 um2, 55.95 % utilization, aspect
+                              1.6001
+Margins                       10.08 um (21 sites) west and east, 11.34 um
+                              (3 rows) south and north
+Die                           2,336.64 x 1,470.42 um, 3,435,842 um2, aspect
+                              1.589
+============================= ==============================================
+
+The die is 86.2 % of release 2.0's 3,987,120 um2. The chip's slot for the
+derivative allows at most 3,588,000 um2 at an aspect of 1.58 to 1.62. The
+outline stands in the derivative's settings as ``DIE_AREA`` 0 0 2336.64
+1470.42 and ``CORE_AREA`` 10.08 11.34 2326.56 1459.08.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep their 0.60 mm2 while the core shrinks to 3.35 mm2, so they
+take 18 % of the core against 15 % at 16 lanes. The north edge cannot keep
+the arrangement of release 2.0, because the delay line, the gather band, both
+chip buffers and the despreader pins' gap side by side need a core about
+2,463 um wide. The north-west corner is therefore derived again.
+
+The chip buffers stay R0 on the north edge, chip buffer 1 flush east at
+x 1,623.36 um and chip buffer 0 at x 761.28 um, both at y 1,319.22 um, with
+the despreader pins' gap between them as in release 2.0. The delay line is
+784.48 um wide and would reach x 802.12 um with its keep-out, past chip
+buffer 0's west edge, so the stack starts below chip buffer 0's keep-out and
+capture rows. The stack's top is at y 1,296.54 um, with bank 0's top edge at
+1,292.86 um, which is 272.16 um lower than in release 2.0 (1,565.02 um), and
+bank 7's bottom edge at 366.66 um. The corner above the delay line, from
+(10.08, 1,304.10) to (753.72, 1,459.08) um, opens to the core only through a
+slit of 11.24 um beside chip buffer 0, so it is a hard placement blockage.
+It takes 115,250 um2, 3.4 % of the core. The four channels keep 90.72 um
+(211 nets each), and the write data and the west margin are arranged as in
+release 2.0.
+
+The rows under the slit are cut. The capture registers of chip buffer 0's
+read pins B_DOUT[0] to B_DOUT[3] therefore stand in the nearest free piece of
+their rows, at x 802.56 to 824.64 um, 21 to 57 um from their pins. Every
+other capture register lies within 10 um of its pin. The worst placed path
+runs from B_DOUT[0] into its capture register, with a setup slack of
++0.375 ns, against +0.398 ns for the worst capture of chip buffer 0 in
+release 2.0 (run P03).
+
+The gather band is 77.76 um wide, east of the delay line, and holds the 192
+gather registers and 2,717 cells of their logic. The lane zone runs from
+x 880.32 um to the core's east edge. Lane j stands in row j div 6 (row 0
+north of the spine) and column j mod 6, counted from the gather band:
+
+===================== =========================== ===========================
+Item                  Release 2.0, 16 lanes       Release 2.2, 12 lanes
+===================== =========================== ===========================
+Bank 0, top edge      y 1,565.02 um               y 1,292.86 um
+Bank 7, bottom edge   y 638.82 um                 y 366.66 um
+Chip buffer 0         (942.24, 1,428.84) um       (761.28, 1,319.22) um
+Chip buffer 1         (1,804.32, 1,428.84) um     (1,623.36, 1,319.22) um
+Corner blockage       none                        115,250 um2 above the
+                                                  delay line
+Gather band           98.4 um wide                77.76 um wide
+Lanes                 two rows of eight           two rows of six
+Lane area             200.6 x 669.1 um, 17 bands  240.96 x 612.36 um (the
+                                                  easternmost 241.44 um
+                                                  wide), 162 rows in 15
+                                                  bands
+Lane cells            76 % of the banded rows     69 % of the banded rows
+Spine                 1,606.6 x 49.1 um at        1,446.24 x 49.14 um at
+                      y 691.7 um                  y 635.04 um
+Reduction             43,700 um2                  3,045 cells, 35,139 um2
+Error unit            15,000 um2, x 1,513.0 to    1,067 cells, 18,589 um2,
+                      1,895.5 um                  x 1,366.56 to 1,839.84 um
+Cells serving         6,157                       4,462
+several lanes
+===================== =========================== ===========================
+
+The chip buffers are given by their lower-left corners, and the lane cells
+as a share of the banded rows at the floorplan. The lowered delay line takes
+height from the units south-west of the gather band (the writer, the
+scheduler, the tap allocator, the CPICH units and the AXI4-Lite registers),
+whose rows shrink from 552,002 um2 to 302,482 um2, 45 % less. Each region's
+rows are budgeted against the density at which release 2.0 routed. The table
+gives the cells by their centres over the rows of each region, at global
+placement (run P03) and on the first routed layout (run R02):
+
+======================= =============== =============== =============== ===============
+Region                  Placed, 2.0     Placed, 2.2     Routed, 2.0     Routed, 2.2
+======================= =============== =============== =============== ===============
+Lanes                   72.7 to 74.7 %  67.6 to 69.0 %  77.6 to 82.0 %  62.2 to 75.8 %
+Gather band             47.9 %          47.1 %          54.1 %          52.6 %
+Reduction               79.7 %          77.1 %          81.6 %          70.8 %
+Error unit              86.8 %          86.7 %          90.0 %          78.6 %
+South-west units        46.3 %          70.1 %          48.0 %          78.7 %
+======================= =============== =============== =============== ===============
+
+Every lane, the gather band, the reduction and the error unit are less dense
+than in release 2.0. The south-west units are denser, and the AXI4-Lite
+registers and part of the scheduler spill east of them. Global route of the
+derivative starts with 937 overflowing tracks, against 2,343 in release 2.0,
+and ends with none, on 9.47 m of wire against 12.62 m. Its timing at global
+route is +0.283 ns setup at the slow corner and +0.100 ns hold at the fast
+corner, against +0.102 ns and +0.100 ns in release 2.0 (run P03).
+
+Pins
+~~~~
+
+The pins keep the edges of release 2.0 and, along each edge, its order. The
+order stands in ``flow/pin_order.txt``, which ``scripts/compare_pin_order.py
+--list`` generates from release 2.0's placed layout. The derivative's pin
+step takes the places that the pin placer chooses for its outline and puts
+the pins into them in that order, so the positions along each edge differ
+from those of release 2.0. ``make check-pin-order`` compares the derivative's
+placed layout with release 2.0's edge by edge. It fails on a copy with two
+west pins swapped (``make check-pin-order-bad-input``), and the list is
+checked against release 2.0's layout (``make check-pin-order-list``). The
+despreader pins stand between the chip buffers' keep-outs. The west edge
+holds 193 pins in 333 um, and its band of port buffers is 74.5 % dense
+against 47.4 % in release 2.0. Every data port still drives one cell, within
+28.2 um of its pin (run P03).
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow the plan of release 2.0 (section "Spare cells"), with
+one cluster in each of the 12 lanes. The south-west units stand in less
+height below the lowered delay line and spread further, so three of the six
+clusters of the open area go to them. The counts stand in the derivative's
+settings (``SPARE_COUNTS``).
+
+==================== ======== ======== =========== ===========
+Unit                 Clusters Clusters Reach limit Reach limit
+                     2.0      2.2      2.0 (um)    2.2 (um)
+==================== ======== ======== =========== ===========
+Error unit           4        4        125         100
+AXI4-Lite registers  4        4        325         325
+Core registers       3        3        325         325
+Scheduler            4        4        250         275
+Tap allocator        4        4        200         250
+Reduction            3        3        250         250
+Gather               2        2        275         275
+CPICH units          2        3        125         200
+Writer               3        4        300         350
+Delay line                             1,075       1,075
+Chip buffers         2        2        400         325
+Searcher bus         1        2        250         300
+Lanes                16       12       400         325
+Open area            6        3
+Total                54       50
+==================== ======== ======== =========== ===========
+
+The 50 clusters hold 1,300 cells and 23,950 um2, 1.42 % of the routed cell
+area of 1,684,100 um2 (run SO22), against 1.2 % in release 2.0. The reach
+limits of the floorplan check are those of each layout, measured on its
+placed layout with a tenth added and rounded up to 25 um. Release 2.0 keeps
+its own limits. On the derivative the worst reach is 214 um for the tap
+allocator, 162 um for the CPICH units, 312 um for the writer, 271 um for the
+searcher bus and 250 um for the scheduler (run P03). The writer's reach is
+over the 200 to 300 um on which the cost of a spare was planned (section
+"Reach").
+
+The spare flops are on the 22 scan chains, which are stitched by placement
+as in release 2.0 (section "Scan").
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports, their timing and the register map are those of release 2.1, and
+the revision in ID [15:8] stays 2. Two things differ at 12 lanes. ID reads
+0xCE01_020C. Each cluster has taps 0 to 11, and a COEF address with j of 12
+to 15 is unused, as any j of ``LANES`` or more is, so it is answered SLVERR
+and reads as 0 (interface document, section "Registers").
+
+Sign-off
+~~~~~~~~
+
+The derivative is signed off by ``signoff/ceq_top_lanes12.toml``, which
+includes its locked limits: the limits of ``ceq_top`` (clocks, port budgets,
+static IR drop, layers, throughput and power at most 134 mW), a ceiling of
+154,000 cells, twice the twelve-lane estimate, and the chip's slot for the
+die (at most 3,588,000 um2, aspect 1.58 to 1.62). It reads the design,
+testbench and vectors of the patched copy and the derivative's own netlist
+and layout. The configuration sets the project's own bar on size at 1.5
+times the estimate of 77,000 cells, 115,500 cells. Its goals hold the die to a width of at most 2,336.7 um and a height of at most
+1,470.5 um. The power goal is 105 mW, the first routed figure of 104.01 mW
+(run SO22) with 1 mW in hand, rounded to the milliwatt, so that a metal-only
+fix of the derivative has the reserve that release 2.0 keeps below the
+specification's limit. Three changes of the flow that were tried for a goal
+1 mW below the first routed figure did not reach it (run R02).
+
+CI builds release 2.0 and the derivative side by side, at 8 and 7 threads,
+and takes the derivative through the post-route stage with the failure rules
+of release 2.0, its equivalence with the twelve-lane RTL, the floorplan
+check with its own targets and bad inputs, the pin order and the early
+sign-off. ``make lanes12-bad-rtl`` shows the derivative's floorplan check and
+its equivalence failing on a layout of the head's 16-lane RTL. ``make
+signoff`` builds and signs off releases 2.0, 2.1 and 2.2 one after the other.
+The metal-only stage of release 2.1 runs there and no longer in CI, which
+keeps the check that release 2.0's final DEF is the release's.
+
+Figures
+~~~~~~~
+
+=============================== ======================= =======================
+Figure                          16 lanes                12 lanes
+=============================== ======================= =======================
+Synthesized cells, settings of  96,633 (S02)            76,336 (S02)
+release 2.0, macros included
+Synthesized cells, sign-off's   96,623 (SO19)           76,326 (SO22)
+count
+Registers at synthesis          16,807 (S02)            13,599 (S02)
+Cell area at synthesis (um2)    1,607,262 (S02)         1,279,785 (S02)
+Placed cells                    128,973 (SO16)          97,546 (SO22)
+Routed cell area (um2)          2,163,740 (SO16)        1,684,100 (SO22)
+Die (um)                        2,517.7 x 1,583.6       2,336.64 x 1,470.42
+Die area (um2)                  3,987,120               3,435,842
+Starting utilization            56.1 %                  55.95 % (S02)
+Routed utilization, cells and   71.0 % (SO16)           68.0 % (SO22)
+macros over the core
+Setup slack, slow corner (ns)   +0.212 (SO16)           +0.297 (SO22)
+Hold slack, fast corner (ns)    +0.040 (SO16)           +0.058 (SO22)
+Power, sustained workload (mW)  131.48 (SO16)           104.01 (SO22), 27.47
+                                                        less (20.9 %)
+Static IR drop                  0.14 %, 1.73 mV (SO16)  0.13 %, 1.62 mV (SO22)
+Throughput (cycles per chip)    34 (SO16)               34 (SO22)
+Error loop (cycles)             11, asserted            11, asserted
+Searcher bus latency (cycles)   2, asserted             2, asserted
+Scan chains                     22, the 21 on ``clk``   22, the 21 on ``clk``
+                                of 799 or 800           of 645 or 646
+Spare cells                     54 clusters, 1,404      50 clusters, 1,300
+                                cells, 25,866 um2,      cells, 23,950 um2,
+                                1.2 %                   1.42 %
+=============================== ======================= =======================
+
+The 16-lane column gives release 2.0, whose layout release 2.1 keeps, with
+the synthesis of release 2.1's patched RTL in S02 and SO19. The routed
+utilization counts the cell area of the routed layout and the macros over
+the core. The derivative's power splits into 42.67 mW of registers,
+18.03 mW of other logic, 16.37 mW of repair and port buffers, 13.54 mW of
+clock tree, 7.68 mW of delay-line macros, 4.61 mW of chip-buffer macros,
+0.94 mW of clock gates and 0.15 mW of spare cells (run SO22). Its routed
+layout has 7.60 m of wire and 57,390 timed endpoints.
+
+``make signoff`` in a clean checkout, for all three configurations, is run
+SO23 ((TBD)), the release run of the derivative is SO24 ((TBD)), and the
+kit's extra DRC rules ran on the derivative's layout on their own in D06
+((TBD)).

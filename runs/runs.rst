@@ -540,3 +540,48 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,163,739
+   * - S02 trial synthesis of the derivative, 12 lanes
+     - eb3ab8c
+     - synthesis
+     - +0.18 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,279,785
+   * - P03 derivative, floorplan, placement and global route
+     - settings of 822d0fa
+     - global route
+     - +0.283
+     - 0
+     - +0.100
+     - 937 first pass, 0 left
+     - not run
+     - n/a
+   * - R02 derivative, clock tree, routing and post-route stage
+     - settings of 822d0fa, rebuilt unchanged at 2515587
+     - GDS
+     - +0.297
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - 1,684,073
+   * - SO22 release 2.2, whole sign-off, figures recorded
+     - f0f0a5a, layout of R02
+     - sign-off: SIGNOFF PASS (29)
+     - +0.297
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - 1,684,073
+   * - I04 clock insertion, model clock-tree paths and views, release 2.2
+     - 550ce8e, layout of 822d0fa
+     - insertion report; models within 1.2 ps of the flat block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -31,3 +31,20 @@ ceq_top_eco2,setup_slack_ns,0.212499
 ceq_top_eco2,synth_cells,96623
 ceq_top_eco2,timed_endpoints,70434
 ceq_top_eco2,wire_length_um,9.94003e+06
+ceq_top_lanes12,bench_cycles_per_chip,34
+ceq_top_lanes12,bench_workload_end_ns,230888
+ceq_top_lanes12,bench_workload_start_ns,22288
+ceq_top_lanes12,cell_area_um2,1.68407e+06
+ceq_top_lanes12,core_area_um2,3.35366e+06
+ceq_top_lanes12,die_area_um2,3.43584e+06
+ceq_top_lanes12,die_aspect,1.5891
+ceq_top_lanes12,excepted_endpoints,64
+ceq_top_lanes12,exceptions,4
+ceq_top_lanes12,hold_slack_ns,0.058377
+ceq_top_lanes12,multicycles,3
+ceq_top_lanes12,period_ns,6.4516
+ceq_top_lanes12,power_mw,104.005
+ceq_top_lanes12,setup_slack_ns,0.297181
+ceq_top_lanes12,synth_cells,76326
+ceq_top_lanes12,timed_endpoints,57390
+ceq_top_lanes12,wire_length_um,7.60209e+06
