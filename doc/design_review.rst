@@ -920,8 +920,9 @@ test, and open marks what is still to be shown.
        pinned thread counts (8 and 7). The metal-only stage of release 2.1
        moves from CI to ``make signoff``, and CI keeps the check that release
        2.0's final DEF is the release's.
-     - change, open
-     - CI time (TBD).
+     - change
+     - A dry run of CI on a clean clone of commit 550ce8e took 26.5 minutes
+       with both layouts, beside another run on the machine.
    * - C8
      - The derivative carries spares for a metal-only fix, but is held only
        to the specification's 134 mW.
@@ -936,8 +937,10 @@ test, and open marks what is still to be shown.
 Every fault led to a change. C1 to C5 are also covered by checks: the
 floorplan check and its bad inputs, ``make lanes12-bad-rtl``, and the
 density and global route figures of the derivative. C6 is a change of the
-text alone. C7 stays open until the CI time of the two layouts is measured,
-and C8 rests on the power goal that the configuration sets.
+text alone. C7 is closed by the measured CI time of the two layouts, and C8
+by the power goal that the configuration sets, 1 mW above the first routed
+figure; a goal 1 mW below it was tried with three changes of the flow and not
+reached (R02).
 
 Review of the derivative as placed
 ----------------------------------

@@ -20,6 +20,13 @@ reduction spine and the error unit between the rows, places one buffer beside
 every data port's pin, and places 54 clusters of spare cells along the data
 flow before the main global placement.
 
+Release 2.2 is the twelve-lane derivative of release 2.1 (192 taps), a new
+layout from its own synthesis in a smaller outline, 2,336.64 x 1,470.42 um,
+at 104.0 mW on the sustained workload (20.9% less than 16 lanes); its whole
+sign-off gave SIGNOFF PASS (SO22). It is built beside releases 2.0 and 2.1
+from the same head, in `build/lanes12/`, and its views carry the same module
+and macro name, `ceq_top` (integration notes).
+
 Release 2.1 is commit e103ddb. It is the first metal-only release: two
 sticky status bits, STATUS [3] CLIP0 and [4] CLIP1, and revision 2 in ID,
 made on the routed database of release 2.0 with its spare cells and new wires
@@ -32,6 +39,34 @@ SO18), and it stays the base: its RTL, constraints, bench and scripts are
 unchanged. Releases 1.0 (9a085f7), 1.1 (81c978c) and 1.2 (210e579, an ECO on
 the layout of 1.1) stay signed off, and each rebuilds from its own commit.
 The run records are in `runs/`.
+
+## Release notes, 2.2
+
+Release 2.2 is a derivative of the block for a handset tier that needs no
+more than 192 taps: the function of release 2.1 (clip bits, revision 2) at
+`LANES` = 12, laid out again from synthesis on in a smaller outline. ID
+reads 0xCE01_020C, and COEF addresses of taps 12 to 15 are answered SLVERR.
+Ports, pin edges and the order of the pins along each edge, clocks, modes,
+register map and every target of `ceq_top` stay. Releases 2.0 and 2.1 stay
+current at 16 lanes and rebuild unchanged from the head.
+
+The derivative's sources are the head with the patches of release 2.1 and
+those of `lanes12/`, which set the lane count of the top, the bench and the
+model to 12 and scale the saturation case's stimulus, whose own limits on
+clipped chips fail at 12 lanes with the stimulus of 16 (the only change to a
+test; every check of the case stays). The copy's model generates the
+vectors. The layout is made by the same make rules and scripts as release
+2.0, in `build/lanes12/`, with the settings of `flow/lanes12.mk`: the
+outline that 56 % of the derivative's own synthesis gives at 1.6:1 (383 rows
+of 4,826 sites, a die of 2,336.64 x 1,470.42 um, 86 % of release 2.0's,
+S02), release 2.0's pin order, and three of the six open-area spare clusters
+moved to the units south-west of the gather band. Because the north edge
+cannot hold the delay line beside both chip buffers, the delay line starts
+below chip buffer 0's keep-out and the corner above it is blocked; the units
+south-west of the gather band lose 45 % of their rows and route at 78.7 %,
+while the lanes have more room than at 16 lanes (P03). The plan's review
+(C1 to C8) and a review of the floorplan as placed (F1 to F10) are in the
+design review.
 
 ## Release notes, 2.1
 
@@ -91,7 +126,11 @@ proof covers the saturation counts' carry and wrap (C02).
 
 ## Targets and results
 
-Figures of release 2.1 come from SO19 (whole sign-off with the figures
+Figures of release 2.2 come from S02 (trial synthesis), P03 (floorplan and
+placement), R02 (route), SO22 (whole sign-off with the figures recorded),
+SO23 (`make signoff` in a clean checkout, all three configurations), SO24
+(release run) and I04 (clock insertion and timing models), with D06 for the
+kit's extra DRC rules. Figures of release 2.1 come from SO19 (whole sign-off with the figures
 recorded), SO20 (`make signoff` in a clean checkout, both releases) and E06,
 with D05 for the kit's extra DRC rules. Figures of release 2.0 come from SO16 (whole sign-off with the figures
 recorded), SO17 (`make signoff` in a clean checkout) and SO18 (release run),
@@ -99,30 +138,39 @@ with D04 for the kit's extra DRC rules; those of release 1.2 from SO14, SO15
 and D03; those of release 1.1 from SO8 (DRC and LVS from SO10, extra rules
 from D01); those of release 1.0 from SO6.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Run |
-|---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.167 ns | setup +0.249 ns | setup +0.249 ns | setup +0.212 ns | setup +0.212 ns | SO16, SO19 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | SO16, SO19 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns | +0.063 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | SO16, SO19 |
-| Scan shift | 25 MHz | met | setup +17.088 ns | setup +17.014 ns | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | SO16, SO19 |
-| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 167.8 mW | 133.6 mW | 133.8 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | SO16, SO19, W03 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths | none set | met; clock tree 0.275 ns | met; clock tree 0.275 ns | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | SO16, SO19, own check |
-| Port budgets, drivers, loads, derates | the specification's | pass | pass | pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO16, SO19 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 94,036 synthesized | 96,315 synthesized, 127,983 placed | 96,784 synthesized, 128,413 placed | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | SO16, SO19 |
-| Spare cells | about 1 to 2% of the cell area, by the data flow | | | | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | SP01, SO16, SO19 |
-| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area | unchanged | 16, each in its own area | unchanged | SO16, SO19 |
-| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | the same | the same | SO16, SO19 |
-| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | bench |
-| Error loop | at most 11 cycles | 11 | 11, asserted | 11 | 11, asserted | 11, asserted | bench |
-| Searcher bus latency | exactly 2 | 2 | 2, asserted | 2 | 2, asserted | 2, asserted | bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains | 22 chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified | as specified | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | SO16, SO19, own check |
-| Static IR drop | 3% per rail | 0.26% | 0.14% | 0.14% | 0.14% (1.73 mV) | 0.14% (1.73 mV) | SO16, SO19 |
-| Router DRC, antennas, DRC, LVS | clean | clean | clean; extra rules clean (D01) | clean; extra rules clean (D03) | clean; extra rules clean (D04) | clean; extra rules clean (D05) | SO16, SO19, D04, D05 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | SO16, SO19 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back | read back | read back | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | SO16, SO19, I03 |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Release 2.2 (12 lanes) | Run |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.167 ns | setup +0.249 ns | setup +0.249 ns | setup +0.212 ns | setup +0.212 ns | setup +0.297 ns | SO16, SO19, SO22 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | met | SO16, SO19, SO22 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns | +0.063 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | +0.058 ns (+0.191 ns at the slow corner) | SO16, SO19, SO22 |
+| Scan shift | 25 MHz | met | setup +17.088 ns | setup +17.014 ns | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | setup +16.761 ns, hold +0.058 ns | SO16, SO19, SO22 |
+| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 167.8 mW | 133.6 mW | 133.8 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | 104.0 mW, 20.9% below 16 lanes (goal 105 mW) | SO16, SO19, W03, SO22, R02 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths | none set | met; clock tree 0.275 ns | met; clock tree 0.275 ns | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | met; clock tree 0.263 ns, register clock pins 0.174 ns | SO16, SO19, own check, SO22 |
+| Port budgets, drivers, loads, derates | the specification's | pass | pass | pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO16, SO19, SO22 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 94,036 synthesized | 96,315 synthesized, 127,983 placed | 96,784 synthesized, 128,413 placed | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | 76,326 synthesized, 97,546 placed (planned ceiling 154,000; the project's bar 115,500) | SO16, SO19, S02, SO22 |
+| Spare cells | about 1 to 2% of the cell area, by the data flow | | | | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | 50 clusters, 1,300 cells, 1.42%; every check of the floorplan passes | SP01, SO16, SO19, P03, SO22 |
+| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area | unchanged | 16, each in its own area | unchanged | 12, each in its own area, two rows of six | SO16, SO19, P03, SO22 |
+| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | the same | the same | 2,336.64 x 1,470.42 um (3,435,842 um2; the chip's slot at most 3,588,000 um2, 1.58 to 1.62) | SO16, SO19, S02, SO22 |
+| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | 34 | bench |
+| Error loop | at most 11 cycles | 11 | 11, asserted | 11 | 11, asserted | 11, asserted | 11, asserted | bench |
+| Searcher bus latency | exactly 2 | 2 | 2, asserted | 2 | 2, asserted | 2, asserted | 2, asserted | bench |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains | 22 chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | own check, own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified | as specified | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | as specified, no TopMetal2 shape | SO16, SO19, own check, SO22 |
+| Static IR drop | 3% per rail | 0.26% | 0.14% | 0.14% | 0.14% (1.73 mV) | 0.14% (1.73 mV) | 0.13% (1.62 mV) | SO16, SO19, SO22 |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean; extra rules clean (D01) | clean; extra rules clean (D03) | clean; extra rules clean (D04) | clean; extra rules clean (D05) | clean; extra rules (D06) | SO16, SO19, D04, D05, SO22, D06 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | SO16, SO19, SO22 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back | read back | read back | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | read back in their own folder, spare map too; models' clock-tree paths compared with the flat block | SO16, SO19, I03, I04 |
 
 ## Closed, open and not checked
+
+Closed in release 2.2: the twelve-lane derivative from its own synthesis at
+56 % and 1.6:1 within the chip's slot, laid out by the scripts of release 2.0
+with settings of its own; the north-west corner derived again and the
+floorplan check per configuration, failing where a channel mouth or a gather
+row lies in a macro keep-out; release 2.0's pin order on every edge; density
+budgeted by region; CI building the derivative beside release 2.0 and failing
+on a derivative of the head's 16-lane RTL; `make signoff` signing off
+releases 2.0, 2.1 and 2.2.
 
 Closed in release 2.1: the clip bits and revision 2, specified, patched,
 reviewed and signed off; the first metal-only fix on the spares of release
@@ -139,6 +187,34 @@ power at 131.5 mW against the release's own goal of 133 mW. `signoff/pending`
 lists nothing.
 
 Open points and known weaknesses:
+
+- Release 2.2's power goal of 105 mW is its first routed figure (104.01 mW)
+  with 1 mW in hand for a metal-only fix. A goal 1 mW below that figure was
+  tried with three changes of the flow, and none reached it (best 103.94 mW,
+  R02).
+- The post-route stage's power recovery is all or nothing: where it ends one
+  path a few picoseconds under its margin, the sizing tool takes back every
+  change of the recovery (seen on two trial layouts of the derivative, R02).
+  Release 2.0 and the derivative as built kept their recovery.
+- At 12 lanes the units south-west of the gather band route at 78.7 % of
+  their rows (48 % at 16 lanes), and the AXI4-Lite registers and part of the
+  scheduler spill east (P03).
+- Four bits of the derivative's searcher bus keep both flops near the
+  despreader gap, held there by chains stitched on the first placement, which
+  has no pins; their worst setup slack is +0.788 ns (+1.908 ns at 16 lanes),
+  and scan connections are longer than at 16 lanes (design review F5, F10).
+- The derivative's spare reach limits are measured on its own placement, and
+  the writer's spares reach 312 um against a worst writer slack of
+  +0.426 ns, less than a spare that far away costs (design review F4). Its
+  50 clusters take 1.42 % of the cell area, since the plan counts clusters
+  by unit and only the lanes' clusters scale.
+- Chip buffer 0 overhangs the lowered delay line, so four of its capture
+  flops stand 21 to 57 um from their pins (worst placed path +0.375 ns).
+- The saturation case's stimulus is patched for 12 lanes, the one change to a
+  test in the derivative; the formal proofs of the accumulator and the
+  saturation counts run on the head's units, not on the derivative's copy.
+- At 12 lanes ID [3] reads 1, so the bench cannot see CLIP0 leak into a read
+  of ID; equivalence with the derivative's RTL covers it.
 
 - Each spare clock gate is enabled by its cluster's first spare flop, whose
   data input is tied low, not by a tie cell as first planned: with a tied
@@ -187,28 +263,41 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, takes the full design through synthesis, placement (spare cells
-included), clock tree, detailed routing and the post-route stage (failing on
-any unconstrained endpoint, unmatched constraint, illegal macro, unconnected
-supply, unrouted net, router DRC marker or negative slack), proves the routed
-netlist equal to the RTL, holds the placement to the floorplan, spare and
-scan targets and shows that check failing on two bad inputs, and runs the
-early sign-off on the placed design. It then builds release 2.0 to GDS,
-checks its final DEF against the release, applies the metal-only stage of
-release 2.1 to it and fails on that layout as on the base (constraints of
-both modes, unrouted net, router DRC marker, antenna violation, negative
-slack, equivalence with the patched RTL), checks the nets-rerouted goal
-against the netlist difference, lists the changed masks and fails on a held
-one, and runs the lock, design and bench checks of the ECO's configuration.
-It takes about 25 minutes on 8 cores.
+It builds release 2.0 and the twelve-lane derivative side by side (eight and
+seven threads), each through synthesis, placement (spare cells included),
+clock tree, detailed routing and the post-route stage, failing on any
+unconstrained endpoint, unmatched constraint, illegal macro, unconnected
+supply, unrouted net, router DRC marker or negative slack. It then runs the
+sign-off command's lock, design, bench, coverage and mutant checks of
+release 2.0, proves release 2.0's routed netlist equal to its RTL, holds its
+placement to the floorplan, spare and scan targets and shows that check
+failing on four bad inputs, runs the early sign-off, and builds release 2.0
+to GDS and checks its final DEF against the release. For the derivative it
+runs the same route checks, proves its routed netlist equal to its own RTL
+at 12 lanes, runs the floorplan check with the derivative's targets and its
+bad inputs, compares its pin order with release 2.0's (and fails on two
+swapped pins), runs its early sign-off and the lock, design and bench checks
+of `signoff/ceq_top_lanes12.toml`, and shows the derivative's floorplan
+check and equivalence failing on a layout built from the head's 16-lane RTL
+(`make lanes12-bad-rtl`). It took 26.5 minutes on 15 cores in a dry run on a
+clean clone of commit 550ce8e. The
+metal-only stage of release 2.1 and its stage checks moved from CI to `make
+signoff`, since its layout does not change; CI keeps the check that its base,
+release 2.0, rebuilds to the release's final DEF.
 
 `make signoff` builds release 2.0 to GDS from a clean checkout, writes the
 hand-off views with their read-backs, and runs the sign-off command, the own
 checks and the comparison of the timing models' clock-tree paths with the
 flat block; then it shows the final DEF equal to release 2.0's, makes release
-2.1 on it, and does the same for release 2.1 with `signoff/ceq_top_eco2.toml`
-(about 100 minutes in all). `make eco2` makes release 2.1 (`eco2-src`,
+2.1 on it, runs the stage's own checks, and does the same for release 2.1
+with `signoff/ceq_top_eco2.toml`; then it builds the derivative to GDS and
+does the same for it with `signoff/ceq_top_lanes12.toml`, its own checks and
+its floorplan and pin-order checks (about (SIGNOFF) minutes in all). `make
+lanes12-synth` to `make lanes12-final` run the derivative's stages (its
+sources come from `make lanes12-src`), and `make lanes12-views`,
+`lanes12-checks`, `lanes12-model-insertion`, `lanes12-ci` and
+`lanes12-bad-rtl` its views, checks and bad input; its views are written to
+`build/lanes12/views/`. `make eco2` makes release 2.1 (`eco2-src`,
 `eco2-synth`, `check-release-2.0` and the stage's steps), `make eco2-views`,
 `eco2-checks`, `eco2-model-insertion`, `eco2-picture`, `eco2-bad-inputs`,
 `masks` and `check-masks-bad-input` its views, checks and bad inputs. `make views` writes the GDS, DEF, LEF, routed netlist, SPEF and
@@ -245,9 +334,10 @@ proofs, and the synthesis, layout, simulation and equivalence tools that
 | `model/`, `tests/` | Reference model, vector generator and generated vectors |
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/`, `tools/`, `scripts/` | Layout flow settings and scripts (post-route ECO stage and views included), tool-specific files, own checks and reports |
+| `flow/`, `tools/`, `scripts/` | Layout flow settings (`flow/lanes12.mk` for the derivative) and scripts (post-route ECO stage and views included), tool-specific files, own checks and reports |
 | `formal/` | Proofs of the window accumulator mutant and of the saturation counts |
 | `eco/eco2/` | Release 2.1: the patches to the RTL, model, bench and vectors, and the metal-only stage (probe, fix, route, splice, final, timing) with its make file |
 | `eco/` | The ECO scripts of release 1.2, run by no target |
-| `signoff/` | Sign-off configurations of releases 2.0 (`ceq_top`) and 2.1 (`ceq_top_eco2`) and the specification's locked limits |
+| `lanes12/` | Release 2.2: the patches that make the twelve-lane copy, its make file and the targets of its floorplan check |
+| `signoff/` | Sign-off configurations of releases 2.0 (`ceq_top`), 2.1 (`ceq_top_eco2`) and 2.2 (`ceq_top_lanes12`) and the specification's locked limits |
 | `runs/` | Run table and records |
