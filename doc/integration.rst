@@ -521,7 +521,7 @@ Not checked
 The kit's density rules were not run on the block. It draws no fill, and the
 rules are judged on the chip with its fill. The sign-off runs leave the kit's
 extra DRC rules out at this size, and they ran on the layouts of release 2.0
-(D04), 2.1 (D05) and 2.2 (D06, (TBD)) on their own.
+(D04), 2.1 (D05) and 2.2 (D06, no marker) on their own.
 
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.

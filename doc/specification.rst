@@ -1356,7 +1356,7 @@ clock tree, 7.68 mW of delay-line macros, 4.61 mW of chip-buffer macros,
 0.94 mW of clock gates and 0.15 mW of spare cells (run SO22). Its routed
 layout has 7.60 m of wire and 57,390 timed endpoints.
 
-``make signoff`` in a clean checkout, for all three configurations, is run
-SO23 ((TBD)), the release run of the derivative is SO24 ((TBD)), and the
-kit's extra DRC rules ran on the derivative's layout on their own in D06
-((TBD)).
+``make signoff`` in a clean checkout of commit 53d2621 gave SIGNOFF PASS
+for all three configurations with every own check passing (run SO23), the
+release run of the derivative gave SIGNOFF PASS (run SO24), and the kit's
+extra DRC rules found no marker on the derivative's layout (run D06).

@@ -51,5 +51,10 @@ and 1,470.5, die area and aspect within the chip's slot, power 104.01 mW
 against the configuration's 105 mW and the specification's 134 mW, 34 cycles
 per chip. Twelve lanes draw 27.47 mW (20.9 %) less than sixteen.
 
+The RTL check's comparison of the synthesized netlist with the RTL is not a
+full proof: 766 of 43,889 compare points (the lanes' partial products) rest
+on 20,000 random cycles, as 993 of 53,339 did at 16 lanes (SO2). The routed
+netlist is proved equal to the RTL by the project's own equivalence run in CI.
+
 Not run in this run: the kit's extra DRC rules (left out of make signoff and
 release runs; run D06).

@@ -585,3 +585,30 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - D06 release 2.2, the kit's extra DRC rules
+     - layout of R02 (SO22)
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,684,073
+   * - SO23 releases 2.0, 2.1 and 2.2, make signoff, clean checkout
+     - 53d2621
+     - sign-off of all three: SIGNOFF PASS (30, 31 and 30, record compared); every own check passes
+     - +0.297 (2.2)
+     - 0
+     - +0.058 (2.2)
+     - n/a
+     - 0
+     - 1,684,073 (2.2)
+   * - SO24 release 2.2, whole sign-off, release bars
+     - 53d2621, layout of R02
+     - sign-off: SIGNOFF PASS (30, lock and record compared)
+     - +0.297
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - 1,684,073

@@ -20,12 +20,16 @@ reduction spine and the error unit between the rows, places one buffer beside
 every data port's pin, and places 54 clusters of spare cells along the data
 flow before the main global placement.
 
-Release 2.2 is the twelve-lane derivative of release 2.1 (192 taps), a new
-layout from its own synthesis in a smaller outline, 2,336.64 x 1,470.42 um,
-at 104.0 mW on the sustained workload (20.9% less than 16 lanes); its whole
-sign-off gave SIGNOFF PASS (SO22). It is built beside releases 2.0 and 2.1
-from the same head, in `build/lanes12/`, and its views carry the same module
-and macro name, `ceq_top` (integration notes).
+Release 2.2 is commit 53d2621: the twelve-lane derivative of release 2.1
+(192 taps), a new layout from its own synthesis in a smaller outline,
+2,336.64 x 1,470.42 um, at 104.0 mW on the sustained workload (20.9% less
+than 16 lanes). `make signoff` in a clean checkout of that commit rebuilt
+releases 2.0 and 2.1 to their released final DEFs, built the derivative, and
+gave SIGNOFF PASS for all three configurations with every own check passing
+(SO23); the release run of the derivative gave SIGNOFF PASS (SO24), and the
+kit's extra DRC rules found no marker on it (D06). It is built beside
+releases 2.0 and 2.1 from the same head, in `build/lanes12/`, and its views
+carry the same module and macro name, `ceq_top` (integration notes).
 
 Release 2.1 is commit e103ddb. It is the first metal-only release: two
 sticky status bits, STATUS [3] CLIP0 and [4] CLIP1, and revision 2 in ID,
@@ -292,7 +296,8 @@ flat block; then it shows the final DEF equal to release 2.0's, makes release
 2.1 on it, runs the stage's own checks, and does the same for release 2.1
 with `signoff/ceq_top_eco2.toml`; then it builds the derivative to GDS and
 does the same for it with `signoff/ceq_top_lanes12.toml`, its own checks and
-its floorplan and pin-order checks (about (SIGNOFF) minutes in all). `make
+its floorplan and pin-order checks (135 minutes in a clean checkout beside
+other runs, SO23). `make
 lanes12-synth` to `make lanes12-final` run the derivative's stages (its
 sources come from `make lanes12-src`), and `make lanes12-views`,
 `lanes12-checks`, `lanes12-model-insertion`, `lanes12-ci` and
