@@ -7,11 +7,49 @@ SHELL := /bin/bash
 BUILD := build
 LANES ?=
 
-# The RTL's file list and the flow's settings: release 2.0's, or those that the
-# derivative's make passes (lanes12/lanes12.mk).
-RTL_LIST ?= rtl/files.f
+# The sources of the 16-lane release: the head's RTL, bench, vectors and model,
+# which stay those of release 2.0, with the patches of release 2.1 (eco/eco2/)
+# and of release 2.3 (axi_reset/) applied to a copy under the build folder.
+SRC := $(BUILD)/src
+HEAD_RTL := $(shell sed -e 's/#.*//' rtl/files.f)
+SOURCE_FILES := design.json rtl/files.f $(HEAD_RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*.hex) \
+	tests/gen_cases.py $(wildcard model/*.py)
+SOURCE_PATCHES := $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard axi_reset/*.patch))
+
+# $(call write_copy,FOLDER,PATCHES): the head's files with the patches applied,
+# and the copy's file list and design description with paths below FOLDER
+define write_copy
+	find $(1) -mindepth 1 -not -name inputs.sha256 -delete
+	cp --parents $(SOURCE_FILES) $(1)
+	for patch in $(2); do \
+		patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^|$(1)/|' $(1)/rtl/files.f > $(1)/rtl/files.copy.f
+	python3 scripts/source_paths.py $(1) > $(1)/design.copy.json
+	mv $(1)/design.copy.json $(1)/design.json
+endef
+
+$(SRC)/inputs.sha256: $(SOURCE_FILES) $(SOURCE_PATCHES) scripts/source_paths.py FORCE
+	$(call inputs_sum)
+
+$(SRC)/design.json: $(SRC)/inputs.sha256
+	$(call write_copy,$(SRC),$(SOURCE_PATCHES))
+
+.PHONY: src
+src: $(SRC)/design.json
+
+# The RTL's file list and the flow's settings: the 16-lane release's, or those
+# that the derivative's make passes (lanes12/lanes12.mk).
+ifeq ($(origin RTL_LIST),undefined)
+RTL_LIST := $(SRC)/rtl/files.copy.f
+RTL := $(addprefix $(SRC)/,$(HEAD_RTL))
+$(RTL_LIST) $(RTL): $(SRC)/design.json ;
+else
+RTL := $(shell sed -e 's/#.*//' $(RTL_LIST))
+endif
+export RTL_FILE_LIST ?= $(RTL_LIST)
+export RANDOM_START_DESIGN ?= $(SRC)/design.json
 CONFIG_MK ?= flow/config.mk
-RTL := $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 
 # every stage reads all the settings, since the flow includes them all
 SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk flow/layer_rc.tcl \
@@ -19,7 +57,7 @@ SETTINGS := flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/rout
 FLOORPLAN_INPUTS := $(SETTINGS) flow/tracks.tcl flow/routing_layers.tcl flow/revision_ties.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/rows.tcl flow/pin_cells.tcl flow/lanes.tcl flow/power.tcl constraints/func.sdc
 PLACE_INPUTS := $(SETTINGS) flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/lanes_release.tcl \
-	flow/pin_order.tcl flow/pin_order.txt \
+	flow/pin_places.tcl flow/pin_places.txt flow/lanes12_pin_places.txt \
 	flow/report_timing.tcl
 CTS_INPUTS := $(SETTINGS) flow/cts_channels.tcl flow/cts_repair.tcl flow/report_timing.tcl constraints/func.sdc tools/tools.mk
 GROUTE_INPUTS := $(SETTINGS) flow/routing_layers.tcl flow/report_timing.tcl
@@ -186,34 +224,39 @@ clean-layout:
 
 # the bench and design checks of sign-off, the README's test command
 .PHONY: test ci
-test:
+test: $(SRC)/design.json
 	signoff run signoff/ceq_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
-# CI builds release 2.0 and the derivative side by side, then checks both.
-# Release 2.0's final DEF must be the release's; the ECO of release 2.1 on it
-# runs in make signoff.
+# CI builds the 16-lane release and the derivative side by side, then checks
+# both.
 ci: ci-layouts
-	$(MAKE) --no-print-directory test ci-flow check-floorplan check-floorplan-bad-input early check-release-2.0 \
-		lanes12-ci lanes12-bad-rtl
+	$(MAKE) --no-print-directory test ci-flow check-floorplan check-floorplan-bad-input check-pin-places \
+		check-pin-places-bad-input check-reset-unmended early lanes12-ci lanes12-bad-rtl
 
 # Each flow runs its stages one after the other, so the two are started as
 # separate makes rather than under one parallel make, whose job slots the
 # flow's own make would share out among a stage's steps.
-.PHONY: ci-layouts
-ci-layouts:
+define both_flows
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory eco > $(BUILD)/ci_release_2_0.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory lanes12-layout > $(BUILD)/ci_lanes12.log 2>&1; derivative=$$?; \
+	$(MAKE) --no-print-directory $(1) > $(BUILD)/flow_lanes16.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory $(2) > $(BUILD)/flow_lanes12.log 2>&1; derivative=$$?; \
 	wait $$release; release=$$?; \
-	tail -n 20 $(BUILD)/ci_release_2_0.log $(BUILD)/ci_lanes12.log; \
-	echo "ci-layouts: release 2.0 flow exit $$release, derivative flow exit $$derivative"; \
+	tail -n 20 $(BUILD)/flow_lanes16.log $(BUILD)/flow_lanes12.log; \
+	echo "$@: 16-lane flow exit $$release, derivative flow exit $$derivative"; \
 	test $$release -eq 0 -a $$derivative -eq 0
+endef
+
+.PHONY: ci-layouts layouts
+ci-layouts:
+	$(call both_flows,eco,lanes12-layout)
+
+layouts:
+	$(call both_flows,final,lanes12-final)
 
 include scripts/checks.mk
 include formal/formal.mk
 include flow/views.mk
 include scripts/reports.mk
 include scripts/model_insertion.mk
-include scripts/masks.mk
-include eco/eco2/eco2.mk
+include axi_reset/axi_reset.mk
 include lanes12/lanes12.mk

@@ -9,12 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DIE_AREA = 0 0 2336.64 1470.42
 export CORE_AREA = 10.08 11.34 2326.56 1459.08
 
-# seven threads, so that the derivative's flow runs beside release 2.0's
+# seven threads, so that the derivative's flow runs beside the 16-lane flow
 export NUM_CORES = 7
 
-# every edge keeps release 2.0's pin order, then the port buffers as there
-export PIN_ORDER = $(FLOW)/pin_order.txt
-export PRE_GLOBAL_PLACE_TCL = $(FLOW)/pin_order.tcl
+# the pins of release 2.2, which keep release 2.0's order along every edge
+export PIN_PLACES = $(FLOW)/lanes12_pin_places.txt
 
 # The south-west units stand in less height below the lowered delay line and
 # spread further, so three of the six open-area clusters of release 2.0 go to

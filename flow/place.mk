@@ -5,9 +5,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
-# every port gets its own buffer at its pin, placed by the script
+# The pins go to the places of the released layout, whose abstract the chip
+# holds, and every port gets its own buffer at its pin, placed by the script.
+export PIN_PLACES = $(FLOW)/pin_places.txt
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW)/port_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW)/pin_places.tcl
 
 # Global placement holds the lanes and the spine to their areas, and the areas are
 # released after it, so that repair and the clock tree put buffers next to their

@@ -194,29 +194,22 @@ views-bad-inputs: views-bad-spare-map $(VIEWS)/ceq_top.lef $(VIEWS)/ceq_top.v $(
 		SDC=$(VIEWS)/work/model_func.sdc SCAN_EN_FREE=1 LIBERTY=$(READBACK)/bad/two_corners_fast.lib \
 		$(ROUTER) -threads 4 -exit scripts/views_bad_model.tcl
 
-# Sign-off of release 2.0, of release 2.1 on it and of the derivative: the
-# views, the sign-off command and the project's own checks run, each even where
-# an earlier one failed. make -n runs every line that calls
-# make, so the sign-off command stands on a line of its own.
+# Sign-off of the 16-lane release and of the derivative: both layouts, then on
+# each the views, the sign-off command and the project's own checks, each even
+# where an earlier one failed. make -n runs every line that calls make, so the
+# sign-off command stands on a line of its own.
 SIGNOFF_FAILURES := $(BUILD)/signoff_target/failures
 
-signoff: final
+signoff: layouts
 	@mkdir -p $(dir $(SIGNOFF_FAILURES))
 	rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
 	signoff run signoff/ceq_top.toml -j 8 || echo "signoff run ceq_top" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory report-insertion check-model-insertion || echo "model insertion" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory check-release-2.0 eco2 || echo "release 2.1 layout" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory eco2-views || echo "release 2.1 views" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory eco2-ci || echo "release 2.1 stage checks" >> $(SIGNOFF_FAILURES)
-	signoff run signoff/ceq_top_eco2.toml -j 8 || echo "signoff run ceq_top_eco2" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory -k eco2-checks || echo "release 2.1 checks" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory eco2-model-insertion || echo "release 2.1 model insertion" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory lanes12-final || echo "release 2.2 layout" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory lanes12-views || echo "release 2.2 views" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory lanes12-views || echo "derivative views" >> $(SIGNOFF_FAILURES)
 	signoff run signoff/ceq_top_lanes12.toml -j 8 || echo "signoff run ceq_top_lanes12" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory -k lanes12-checks || echo "release 2.2 checks" >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory lanes12-model-insertion || echo "release 2.2 model insertion" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory -k lanes12-checks || echo "derivative checks" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory lanes12-model-insertion || echo "derivative model insertion" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "make signoff: passed"

@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 PYTHON_EXE ?= python3
 
 .PHONY: checks check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew check-clock-slew-bad-input
-checks: check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew
+checks: check-exceptions check-xprop check-random-start check-scan check-tm2 check-clock-slew check-pin-places
 
 # no timing exception on the gather, reduction or error broadcast, in any mode
 EXCEPTION_SDC ?= $(wildcard constraints/*.sdc)
@@ -136,8 +136,8 @@ check-floorplan-bad-input: $(BUILD)/place/placed.def
 	@echo "check-floorplan-bad-input: the check failed on all four bad inputs"
 
 # The signal pins of a placed layout along each edge, in the order of the
-# reference layout's. The derivative's make names release 2.0's placed layout
-# as the reference.
+# reference layout's. The derivative's make names the 16-lane release's placed
+# layout as the reference.
 PIN_ORDER_REFERENCE ?= $(BUILD)/place/placed.def
 PIN_ORDER_DEF ?= $(BUILD)/place/placed.def
 
@@ -158,8 +158,28 @@ check-pin-order-bad-input: $(PIN_ORDER_DEF)
 	grep -q '^FAIL order of the west edge differs' $(CHECKS)/pin_order/swapped.log
 	@echo "check-pin-order-bad-input: the comparison failed on the swapped pins"
 
-# The reference order that the derivative's pin step reads is release 2.0's.
-check-pin-order-list: $(BUILD)/place/placed.def flow/pin_order.txt
-	@mkdir -p $(CHECKS)/pin_order
-	$(PYTHON_EXE) scripts/compare_pin_order.py --list $< > $(CHECKS)/pin_order/list.txt
-	diff flow/pin_order.txt $(CHECKS)/pin_order/list.txt
+# The signal pins of the placed layout at the places that the configuration's
+# settings list, which are those of its released layout.
+PIN_PLACES_CHECKS := $(CHECKS)/pin_places
+pin_places_setting = mkdir -p $(PIN_PLACES_CHECKS) && \
+	$(MAKE) -s --no-print-directory -f scripts/print_settings.mk CONFIG_MK=$(CONFIG_MK) SETTINGS_PRINTED=PIN_PLACES \
+	> $(PIN_PLACES_CHECKS)/settings.sh
+
+.PHONY: check-pin-places check-pin-places-bad-input
+check-pin-places: $(BUILD)/place/placed.def
+	$(pin_places_setting)
+	. $(PIN_PLACES_CHECKS)/settings.sh && $(PYTHON_EXE) scripts/compare_pin_order.py --places "$$PIN_PLACES" $<
+
+# The comparison must fail on a copy of the layout with two west pins swapped.
+check-pin-places-bad-input: $(BUILD)/place/placed.def
+	$(pin_places_setting)
+	awk -v first='fe_data[0]' -v second='fe_data[63]' '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+		pins && $$1 == "-" { pin = $$2 } \
+		pins && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") { if (NR == FNR) place[pin] = $$0; \
+			else if (pin == first) $$0 = place[second]; else if (pin == second) $$0 = place[first] } \
+		NR == FNR { next } 1' $< $< > $(PIN_PLACES_CHECKS)/swapped.def
+	! cmp -s $< $(PIN_PLACES_CHECKS)/swapped.def
+	! (. $(PIN_PLACES_CHECKS)/settings.sh && $(PYTHON_EXE) scripts/compare_pin_order.py --places "$$PIN_PLACES" \
+		$(PIN_PLACES_CHECKS)/swapped.def) > $(PIN_PLACES_CHECKS)/swapped.log 2>&1
+	grep -q '^FAIL pin fe_data\[0\] is at ' $(PIN_PLACES_CHECKS)/swapped.log
+	@echo "check-pin-places-bad-input: the comparison failed on the swapped pins"

@@ -1,5 +1,8 @@
+# The 16-lane release. The design, bench and vectors are the patched copy that
+# make writes under the build folder (the head's files with the patches in
+# eco/eco2/ and axi_reset/).
 include = "signoff/ceq_top.limits.toml"
-design = "design.json"
+design = "$build/src/design.json"
 patience = 4
 
 related_clocks = [["clk", "axi_clk"]]
@@ -27,7 +30,7 @@ reason = "the path message's reserved bits and the byte-address bits of AXI4-Lit
 
 # The kit's extra DRC rules take about 55 minutes at this size, and a release
 # run leaves them out, so make signoff leaves them out too. They run in a
-# sign-off run of their own on each layout (run D04 for release 2.0).
+# sign-off run of their own on each layout.
 [decks]
 extra_rules = false
 
@@ -65,8 +68,8 @@ max = 2517.7
 figure = "die_height_um"
 max = 1583.7
 
-# Release 2.0 with its spare cells: 1 mW below the specification's 134 mW, which
-# the limits file holds, so that a metal-only fix has 1 mW in hand
+# With its spare cells: 1 mW below the specification's 134 mW, which the limits
+# file holds, so that a metal-only fix has 1 mW in hand
 [[goal]]
 figure = "power_mw"
 max = 133

@@ -1,4 +1,4 @@
-# Release 2.2: the twelve-lane derivative, the function of release 2.1 at
+# The twelve-lane derivative: the function of the 16-lane release at
 # LANES = 12 in an outline of its own. The design, bench and vectors are the
 # patched copy that make writes under the build folder, and the layout is the
 # derivative's own.
@@ -66,10 +66,10 @@ max = 2336.7
 figure = "die_height_um"
 max = 1470.5
 
-# The first routed layout drew 104.01 mW on the sustained workload (run SO22),
-# a fifth less than 16 lanes. The goal holds the derivative to that figure
-# with 1 mW in hand, rounded to the milliwatt, so that a metal-only fix on it
-# has the same reserve as on release 2.0.
+# The derivative's first routed layout drew 104.01 mW on the sustained
+# workload (run SO22), a fifth less than 16 lanes. The goal holds it to that
+# figure with 1 mW in hand, rounded to the milliwatt, so that a metal-only fix
+# on it has the same reserve as on 16 lanes.
 [[goal]]
 figure = "power_mw"
 max = 105
