@@ -1,4 +1,4 @@
-# Release 2.2, the derivative at 12 lanes, in an outline of its own
+# The derivative at 12 lanes, in an outline of its own
 
 # die outline in um, and the chip's slot as the bound on its area in um2
 set outline {0 0 2336.64 1470.42}
@@ -37,21 +37,21 @@ set delay_line_pairs 4
 set routing_layers {Metal2 Metal5}
 
 # Reach of each unit's named cells to the nearest spare cluster, in um: the
-# distance measured on the placed layout of the derivative, with a tenth added and
-# rounded up to 25 um. The delay-line cells stand in the channels, which hold
-# no spares.
+# distance measured on the placed layout of release 2.3 at 12 lanes, with a
+# tenth added and rounded up to 25 um. The delay-line cells stand in the
+# channels, which hold no spares.
 set reaches {
   error {^u_error\.} 100
-  registers {^u_axi_regs\.} 325
-  core {^(u_core_regs\.|cf_rdata)} 325
-  scheduler {^u_sched\.} 275
-  allocator {^(u_tap_alloc\.|message)} 250
-  reduction {^u_reduce\.} 250
+  registers {^u_axi_regs\.} 225
+  core {^(u_core_regs\.|cf_rdata)} 250
+  scheduler {^u_sched\.} 350
+  allocator {^(u_tap_alloc\.|message)} 350
+  reduction {^u_reduce\.} 175
   gather {^u_gather\.} 275
-  cpich {^u_writer\.u_cpich[01]\.} 200
-  writer {^(u_writer\.|beat_)} 350
+  cpich {^u_writer\.u_cpich[01]\.} 100
+  writer {^(u_writer\.|beat_)} 325
   {delay line} {^u_delay_line\.} 1075
-  {chip buffers} {^u_chip_buf[01]\.} 325
-  {searcher bus} {^u_sbus\.} 300
-  lanes {^g_lane\\?\[} 325
+  {chip buffers} {^u_chip_buf[01]\.} 375
+  {searcher bus} {^u_sbus\.} 425
+  lanes {^g_lane\\?\[} 400
 }

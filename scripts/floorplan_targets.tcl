@@ -1,4 +1,4 @@
-# Release 2.0 at 16 lanes, in the outline fixed at RTL freeze
+# The block at 16 lanes, in the outline fixed at RTL freeze
 
 # die outline in um, and the bound on its area in um2
 set outline {0 0 2517.695 1583.64}
@@ -40,7 +40,7 @@ set delay_line_pairs 4
 set routing_layers {Metal2 Metal5}
 
 # Reach of each unit's named cells to the nearest spare cluster, in um: the
-# distance measured on the placed layout of release 2.0, with a tenth added and
+# distance measured on the placed layout of release 2.3, with a tenth added and
 # rounded up to 25 um. The delay-line cells stand in the channels, which hold
 # no spares.
 set reaches {
@@ -48,13 +48,13 @@ set reaches {
   registers {^u_axi_regs\.} 325
   core {^(u_core_regs\.|cf_rdata)} 325
   scheduler {^u_sched\.} 250
-  allocator {^(u_tap_alloc\.|message)} 200
-  reduction {^u_reduce\.} 250
-  gather {^u_gather\.} 275
-  cpich {^u_writer\.u_cpich[01]\.} 125
-  writer {^(u_writer\.|beat_)} 300
-  {delay line} {^u_delay_line\.} 1075
+  allocator {^(u_tap_alloc\.|message)} 250
+  reduction {^u_reduce\.} 275
+  gather {^u_gather\.} 300
+  cpich {^u_writer\.u_cpich[01]\.} 100
+  writer {^(u_writer\.|beat_)} 325
+  {delay line} {^u_delay_line\.} 1100
   {chip buffers} {^u_chip_buf[01]\.} 400
   {searcher bus} {^u_sbus\.} 250
-  lanes {^g_lane\\?\[} 400
+  lanes {^g_lane\\?\[} 375
 }
