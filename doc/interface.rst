@@ -15,16 +15,17 @@ change.
 Parameters
 ----------
 
-============= ======= =========== ==============================================
-Parameter     Default Release 2.2 Meaning
-============= ======= =========== ==============================================
-``LANES``     16      12          Taps of a cluster, and MAC lanes (6 to 16)
-============= ======= =========== ==============================================
+============= ======= ========== ==============================================
+Parameter     Default Derivative Meaning
+============= ======= ========== ==============================================
+``LANES``     16      12         Taps of a cluster, and MAC lanes (6 to 16)
+============= ======= ========== ==============================================
 
-Releases 1.0 to 2.1 are built with the default. Release 2.2 is built with 12
-lanes, so each cluster has taps 0 to 11, and ID [7:0] gives the value. The
-rest of this document holds at either lane count. The scan chain count is
-fixed by the ports below, and is the same in every release.
+The block is built with the default, and the twelve-lane derivative (releases
+2.2 and 2.3) with 12 lanes, so that each cluster has taps 0 to 11. ID [7:0]
+gives the value. The rest of this document holds at either lane count. The
+scan chain count is fixed by the ports below, and is the same in every
+release.
 
 Ports
 -----
@@ -72,8 +73,10 @@ Port                       Dir   Width  Clock    Function
 ========================== ===== ====== ======== ======================================
 
 The AXI4-Lite port has no AWPROT or ARPROT, since the block does not use them.
-Every input is captured in a register at the block edge and every output comes
-from a register, so no port has a combinational path to another port.
+Every input other than the two resets is captured in a register at the block
+edge. The resets also act through gates on ``ps_ready`` and on the readies
+and valids of the AXI4-Lite port (section "Resets"). Every output comes from a
+register, so no port has a combinational path to another port.
 
 In the RTL the scan inputs drive nothing and the scan outputs are 0. The chains
 are stitched after placement and use both clocks, each chain one clock.
@@ -95,8 +98,10 @@ Both resets are synchronous and active low. Let E0 be the first edge that
 samples ``rst_n`` low. The port register takes it at E0 and a second stage
 spreads it over the core, so the core's registers take their reset values at
 E0 + 2 and at every edge while the reset lasts. ``s_axi_aresetn`` has one
-register stage, so the ``axi_clk`` registers take their reset values one
-``axi_clk`` edge after the edge that first samples it low.
+register stage, so the configuration registers and the state of the AXI4-Lite
+port take their reset values one ``axi_clk`` edge after the edge that first
+samples it low. The port's readies and valids act from that edge itself, as
+given below.
 
 ========================== ======================= ==============================
 Reset                      Minimum length          Clears
@@ -113,14 +118,24 @@ Reset                      Minimum length          Clears
 
 Each reset is carried into the other domain as a registered level. While
 either reset is seen, the state of every transfer between the domains is
-cleared on both sides, and the AXI4-Lite port accepts no address
-(``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
+cleared on both sides.
 
-A core reset alone (``rst_n``) leaves the configuration registers as they
-are. An access that waits for the core when the AXI side sees the core reset
-ends with SLVERR and has no effect on the core. Reads of the chip buffers are
-ignored while the core is in reset, and entries that have not been written
-since the reset read as undefined data.
+The AXI4-Lite port takes no transfer while either reset acts. After every
+``axi_clk`` edge that samples ``s_axi_aresetn`` low, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+low, and unless the core reset holds them low, the readies rise at the first
+edge that samples it high. After every ``axi_clk`` edge at which ``rst_n`` is
+sampled low, or was sampled low at the ``clk`` edge before it, the three
+readies are low. A response that the master has not taken when
+``s_axi_aresetn`` is sampled low is lost.
+
+A core reset alone (``rst_n``) leaves the configuration registers as they are.
+A CLUSTER or COEF access, or a STATUS write, ends with SLVERR and has no
+effect on the core if ``rst_n`` is sampled low at the ``clk`` edge before any
+``axi_clk`` edge from the one that transfers its first channel to the one at
+which its response rises. Reads of the chip buffers are ignored while the core
+is in reset, and entries that have not been written since the reset read as
+undefined data.
 
 A register reset alone (``s_axi_aresetn``) returns the configuration
 registers to their reset values, so adaptation stops. The core keeps its
@@ -172,11 +187,12 @@ slot(t), which is idle or 0 to 33, and a held flag. At the end of cycle t:
   and otherwise the scheduler goes idle.
 
 An overrun drops the new chip: it sets ``STATUS.OVERRUN`` and adds one to
-``DROP_COUNT``. A dropped chip gets no entry in the chip buffers and no
-update, and the write pointers do not move for it. Its samples are still
-stored. Everything that a chip uses from the time of its strobe (its sample
-position, its scrambling-code chip and the power of each stream) is captured
-at the strobe and kept with the held strobe.
+DROPS at the second edge after the edge that samples its beat 2m + 1. A
+dropped chip gets no entry in the chip buffers and no update, and the write
+pointers do not move for it. Its samples are still stored. Everything that a
+chip uses from the time of its strobe (its sample position, its
+scrambling-code chip and the power of each stream) is captured at the strobe
+and kept with the held strobe.
 
 The first cycle of slot 0 is the schedule's start. The cluster table used by a
 schedule is the one in force at its start.
@@ -229,10 +245,10 @@ Bits         Content of an entry
 ============ ============================================================
 
 A read meets a write when its entry is written in the cycle after the edge
-that samples the read, that is, when ``desp<c>_wr_ptr`` still shows that entry
-at edge E. The read then returns the new chip. A read sampled at an edge at
-which ``desp<c>_wr_ptr`` has already moved past the entry returns the new chip
-too, from the memory, until the ring comes round again.
+that samples the read, that is, when ``desp<c>_wr_ptr`` moves off that entry
+at edge E + 1. The read then returns the new chip. A read sampled at an edge
+at which ``desp<c>_wr_ptr`` has already moved past the entry returns the new
+chip too, from the memory, until the ring comes round again.
 
 Searcher sample bus
 -------------------
@@ -249,13 +265,14 @@ and fall at the edge that transfers their channel. When both the address and
 the data of a write are held, the write is performed and ``s_axi_bvalid``
 rises. ``s_axi_arready`` works the same way for reads, and ``s_axi_rvalid``
 rises with the data. Ready signals rise again after the response has been
-transferred. If a write and a read are both held and neither has been
-performed, the write is performed first. Responses are OKAY (0) or SLVERR (2).
+transferred. Accesses are performed in the order in which they are held, a
+write once both its address and its data are. A write and a read held at the
+same edge are performed write first. Responses are OKAY (0) or SLVERR (2).
 
 A write whose ``s_axi_wstrb`` is not 4'b1111 is answered SLVERR and has no
 effect. An address that no register uses is answered SLVERR, and reads as 0.
-Writes to read-only registers are answered OKAY and have no effect. Address
-bits [1:0] are ignored.
+Writes to read-only registers with all four strobes are answered OKAY and have
+no effect. Address bits [1:0] are ignored.
 
 Registers
 ~~~~~~~~~
@@ -290,7 +307,7 @@ for the core.
 Register         Bits       Field
 ================ ========== ================================================
 ID               [7:0]      LANES
-ID               [15:8]     Revision, 2 in releases 2.1 and 2.2 (see "Release history")
+ID               [15:8]     Revision, 2 in releases 2.1 to 2.3 (see "Release history")
 ID               [31:16]    0xCE01
 CTRL             [0]        ADAPT0, carrier 0 coefficient updates enabled
 CTRL             [1]        ADAPT1, carrier 1 coefficient updates enabled
@@ -301,8 +318,11 @@ STATUS           [3]        CLIP0, sticky, write 1 to clear: a carrier 0
                             chip clipped (see "Clip status")
 STATUS           [4]        CLIP1, sticky, write 1 to clear: a carrier 1
                             chip clipped (see "Clip status")
-STATUS           [8]        READY, read-only: core out of reset and clear done
-CHIPS            [31:0]     Processed chips since the core reset, wrapping
+STATUS           [8]        READY, read-only: core out of reset and clear
+                            done, set at edge R + 67 (see "Resets")
+CHIPS            [31:0]     Processed chips since the core reset, wrapping.
+                            A chip counts at the edge of its carrier 1 write
+                            (S + 25)
 DROPS            [15:0]     Dropped chips since the core reset, wrapping
 LEAD             [4s+3:4s]  lead(P) of stream s captured at the last strobe
 SAT              [15:0]     SAT0, carrier 0 chips clipped since the core reset, wrapping
@@ -319,7 +339,7 @@ COEF             [31:16]    Q of coefficient (k, j), two's complement
 
 Unlisted bits read as 0 and are ignored on writes. COEF addresses with j of
 LANES or more are unused, so an access to one is answered SLVERR and a read
-gives 0. In release 2.2 these are the addresses with j of 12 to 15.
+gives 0. In the derivative these are the addresses with j of 12 to 15.
 Coefficient (k, j) is tap j of cluster k, held in lane j.
 
 Saturation counts
@@ -379,11 +399,19 @@ cycle
 AXI write of CLUSTER k against a   The schedule keeps the table of its start. The
 running schedule                   write applies to every schedule that starts
                                    after ``s_axi_bvalid`` rises.
+AXI write of CTRL or CAR<c>_CFG    The write applies to every schedule that
+against a schedule                 starts after the edge at which
+                                   ``s_axi_bvalid`` rises, and to none that
+                                   starts at or before it.
+AXI write of CAR<c>_CODE against a The write applies to every code reload at a
+code reload                        strobe raised after ``s_axi_bvalid`` rises.
 AXI write of COEF (k, j) against   The order is free: the entry ends with the
 an update of the same entry        written value, or with the written value
                                    changed by one update. An update never loses
-                                   a write. Clear CTRL.ADAPT<c> first for a
-                                   known value.
+                                   a write. For a known value, clear
+                                   CTRL.ADAPT<c>, and write the coefficient
+                                   no earlier than 21 ``axi_clk`` cycles after
+                                   ``s_axi_bvalid`` of the CTRL write rises.
 AXI read of COEF against an update The value before or after the update.
 Despreader read against a chip     The new chip (see "Despreader read ports").
 write to the same entry
@@ -402,8 +430,8 @@ AXI read of SAT against a count    The value before the count. The read takes
 made at the edge at which          the count as it stood just before that
 ``s_axi_rvalid`` rises             edge, and the next read includes the count.
                                    No count is lost or taken twice.
-AXI write to SAT                   Answered OKAY, with no effect, as for every
-                                   read-only register.
+AXI write to SAT                   With all four strobes, answered OKAY, with
+                                   no effect, as for every read-only register.
 Path message against a running     The running schedule is not changed.
 schedule
 ================================== ==============================================
@@ -411,12 +439,11 @@ schedule
 Release history
 ---------------
 
-The ports and the timing at the ports are the same in every release, and so
-are the chips and the coefficients at the same lane count. The register map
-changed twice: release 1.2 added SAT, and release 2.1 added CLIP0 and CLIP1
-to STATUS. ID [15:8] holds the revision and ID [7:0] the lane count, so that
-software can tell the releases apart. This document describes releases 2.1
-and 2.2.
+The ports, and the timing at the ports outside resets, are the same in every
+release, and so are the chips and the coefficients at the same lane count. The
+register map changed twice: release 1.2 added SAT, and release 2.1 added CLIP0
+and CLIP1 to STATUS. ID [15:8] holds the revision and ID [7:0] the lane count.
+This document describes release 2.3, at 16 lanes and at 12.
 
 ======= ======== ==============================================================
 Release Revision Change at the ports and registers
@@ -437,26 +464,32 @@ Release Revision Change at the ports and registers
                  revision stays 2. Release 2.2 is a new layout of the function
                  of release 2.1 with 12 lanes, which ID [7:0] shows. COEF
                  addresses with j of 12 to 15 are unused.
+2.3     2        None in the register map, so the revision stays 2, and ID does
+                 not tell release 2.3 from 2.1 or 2.2. The readies and valids
+                 of the AXI4-Lite port act from the edge that first samples
+                 each reset (section "Resets"). In earlier releases the valids
+                 fell one ``axi_clk`` edge later, and so did the readies where
+                 the first edge that samples ``rst_n`` low is an ``axi_clk``
+                 edge. Release 2.3 is a new layout at 16 lanes and a new layout
+                 of the derivative at 12.
 ======= ======== ==============================================================
 
 ID reads 0xCE01_00\ *LANES* at revision 0, 0xCE01_01\ *LANES* at revision 1
 and 0xCE01_02\ *LANES* at revision 2, so release 2.0 reads 0xCE01_0110 at 16
-lanes, as release 1.2 does, release 2.1 reads 0xCE01_0210 and release 2.2
-reads 0xCE01_020C. Every release that changes the metal layers of a base
-release alone (a metal-only release) raises the revision.
+lanes, as release 1.2 does, releases 2.1 and 2.3 read 0xCE01_0210 at 16 lanes,
+and releases 2.2 and 2.3 read 0xCE01_020C at 12. Every release that changes
+the metal layers of a base release alone (a metal-only release) raises the
+revision.
 
 Masks of a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only release keeps every cell of release 2.0 with its master, place
-and orientation, and changes only masks among Metal1 to Metal4 and Via1 to
-Via3. The die outline, the pins and their order, and the abstract (LEF) stay
-those of release 2.0, so the chip's floorplan and its routing over the block
-need no change.
-
-Release 2.2 carries spare cells of its own, so a metal-only release of the
-derivative would keep the cells, the outline, the pins and the abstract of
-release 2.2 in the same way. None has been made.
+A metal-only release keeps every cell of its base layout (release 2.3 at 16
+lanes, or at 12) with its master, place and orientation, and changes only
+masks among Metal1 to Metal4 and Via1 to Via3. The die outline, the pins and
+their order, and the abstract (LEF) stay those of the base, so the chip's
+floorplan and its routing over the block need no change. Each layout carries
+spare cells of its own for such a release.
 
 ========================== =============== ======================
 Masks                      GDS layers      Metal-only release
@@ -472,7 +505,3 @@ TopVia2 and TopMetal2      133, 134        not drawn by the block
 The signal pins on Metal2 and Metal3 keep their shapes, and the supply pins
 on TopMetal1 stay as they are. The chip draws the metal fill over the block,
 so its fill on the changed masks must be drawn again against the new wires.
-The masks that release 2.1 changes, from a layer-by-layer comparison of its
-GDS with that of release 2.0, are Via1, Metal2, Via2, Metal3, Via3 and
-Metal4 (run E06). Metal1 and every other layer are unchanged, and so is every
-cell instance; the list is a hand-off view, ``ceq_top_masks.txt``.
