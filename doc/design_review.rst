@@ -916,13 +916,13 @@ test, and open marks what is still to be shown.
      - A second layout and a second equivalence proof add about 10 minutes
        to CI's 25.
      - minor
-     - CI builds release 2.0 and the smaller derivative side by side at
-       pinned thread counts (8 and 7). The metal-only stage of release 2.1
-       moves from CI to ``make signoff``, and CI keeps the check that release
-       2.0's final DEF is the release's.
+     - CI builds the 16-lane layout and the smaller derivative side by side
+       at pinned thread counts (8 and 7). The metal-only stage of release 2.1
+       runs in ``make signoff`` at its own commit, not in CI.
      - change
      - A dry run of CI on a clean clone of commit 550ce8e took 26.5 minutes
-       with both layouts, beside another run on the machine.
+       with both layouts, and one of commit 2bc898d (release 2.3) 36 minutes,
+       each beside another run on the machine.
    * - C8
      - The derivative carries spares for a metal-only fix, but is held only
        to the specification's 134 mW.

@@ -3,9 +3,9 @@ Muscadine-CEQ integration notes
 
 ``ceq_top`` is the sparse-tap adaptive chip equalizer as one hard macro on IHP
 SG13G2. It runs its core at 155 MHz and its AXI4-Lite registers at
-77.5 MHz. Releases 2.0 and 2.1 have 16 lanes and a die of 2,517.7 x
-1,583.6 um, and release 2.2 has 12 lanes and a die of 2,336.64 x
-1,470.42 um. It holds eight
+77.5 MHz. Release 2.3 has a layout at 16 lanes, with a die of 2,517.7 x
+1,583.6 um, and a layout of the twelve-lane derivative, with a die of
+2,336.64 x 1,470.42 um. It holds eight
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` delay-line memories and two
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` chip buffers, whose BIST ports are tied
 off inside the block and cannot be reached from the pins. The ports, the
@@ -16,16 +16,13 @@ each clock, both supplies on TopMetal2, and the metal fill over the block.
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.0 into ``build/views/``
-from the final stage of the layout, and ``make eco2-views`` those of release
-2.1, the metal-only release on it, into ``build/eco2/views/``. ``make
-signoff`` writes both sets and reads them back along with the other checks.
-Release 2.1 delivers the same files as release 2.0, its spare map marking the
-spares that its fix uses, and a list of the masks it changes
-(``ceq_top_masks.txt``). ``make lanes12-views`` writes the views of release
-2.2, the twelve-lane derivative, into ``build/lanes12/views/``, and ``make
-signoff`` writes and reads back that set too. Releases 1.0, 1.1 and 1.2
-rebuild from their own commits (9a085f7, 81c978c and 210e579).
+``make views`` writes the hand-off views of the 16-lane layout into
+``build/views/`` from the final stage of the layout, and ``make
+lanes12-views`` those of the twelve-lane derivative into
+``build/lanes12/views/``. ``make signoff`` writes both sets and reads them
+back along with the other checks. Releases 1.0, 1.1 and 1.2 rebuild from their
+own commits (9a085f7, 81c978c and 210e579), and releases 2.0 to 2.2, with the
+views of each, from commit 53d2621.
 
 Every set names the module and the LEF macro ``ceq_top``, and the timing
 models keep the same library names, so the file names do not tell the sets
@@ -34,15 +31,19 @@ apart. The chip must take the set whose lane count and outline it plans for:
 ======================== ============ ====== ==========================
 Folder                   Release      Lanes  Die (um)
 ======================== ============ ====== ==========================
-``build/views/``         2.0          16     2,517.7 x 1,583.6
-``build/eco2/views/``    2.1          16     2,517.7 x 1,583.6
-``build/lanes12/views/`` 2.2          12     2,336.64 x 1,470.42
+``build/views/``         2.3          16     2,517.7 x 1,583.6
+``build/lanes12/views/`` 2.3          12     2,336.64 x 1,470.42
 ======================== ============ ====== ==========================
 
-The die of release 2.2 is 3,435,842 um2, within the chip's slot for the
-derivative of 3,588,000 um2 at an aspect of 1.58 to 1.62. Release 2.2 delivers
-the same files as release 2.0, with no mask list, because it is a new layout
-of every layer.
+The die of the derivative is 3,435,842 um2, within the chip's slot for it of
+3,588,000 um2 at an aspect of 1.58 to 1.62. Both layouts of release 2.3 are
+new layouts of every layer. Each keeps the outline and every signal pin, with
+its layer and box, of the release before it at the same lane count: the
+16-lane layout those of release 2.0, which release 2.1 kept, and the
+derivative those of release 2.2. The abstract's pins are therefore unchanged,
+and a chip that holds release 2.1 or 2.2 needs no change to its floorplan or
+its routing to the block. Its own checks against the block's timing models
+must be run again, since every path inside the block is new.
 
 ====================== ============== ======================= ==========================================
 File                   View           Corner or mode          Content
@@ -68,9 +69,6 @@ File                   View           Corner or mode          Content
                                                               ties of its inputs, whether a fix uses
                                                               it, and the setup slack near it (see
                                                               "Spare map")
-``ceq_top_masks.txt``  mask list                              Release 2.1: each layer of the GDS,
-                                                              changed or not against release 2.0,
-                                                              and the cell instances compared
 ====================== ============== ======================= ==========================================
 
 The timing models are written from the functional constraints without their
@@ -80,9 +78,8 @@ port delay counts from the clock pin of one of the block's registers
 procedure of the sign-off command.
 
 Each view is read back in ``make views``, in a session of its own, and the
-target fails when a read-back fails (run V01). On the views of release 2.0
-every read-back passes (SO16), and so on those of release 2.1 (SO20) and
-release 2.2 (I04).
+target fails when a read-back fails (run V01). On the views of both layouts
+of release 2.3 every read-back passes (SO27).
 
 ============== =====================================================================
 View           Read-back
@@ -118,13 +115,11 @@ route was run against the abstract.
 
 Every input that reaches a gate carries ``ANTENNAGATEAREA`` with the kit's
 oxide model and ratios (323 inputs), and every output carries
-``ANTENNADIFFAREA`` (274 outputs). The router inserted no antenna diode in
-release 2.0, so no input carries a diffusion area. The 21 inputs that the
-block ignores (``ps_data[31:15]``, ``s_axi_araddr[1:0]``,
-``s_axi_awaddr[1:0]``) carry no figure (SO16). The abstract of release 2.2
-carries the same figures on the same ports. Its router inserted one antenna
-diode, on a net inside the block, so no input carries a diffusion area there
-either (I04).
+``ANTENNADIFFAREA`` (274 outputs). No input carries a diffusion area, since
+no antenna diode stands on an input net. The 21 inputs that the block
+ignores (``ps_data[31:15]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``)
+carry no figure. Both abstracts of release 2.3 carry these figures on the
+same ports (SO27).
 
 The timing models carry no clock uncertainty, and their clock-to-output arcs
 carry no derate, while the setup and hold arcs of the inputs include the
@@ -136,18 +131,17 @@ which a driver at the pin then sees in full. So every data port's first cell,
 an ``sg13g2_buf_2`` (or the tie cell of an output held constant), is placed
 beside its pin, within 40 um of it, and kept there through repair, which the
 floorplan check holds. The port net is that one cell pin and its short wire.
-In the models no data input has more than 0.0092 pF of pin capacitance at the
-slow corner (0.0081 pF at the fast one), and with the drivers attached every
-port's setup and hold stay within 10 ps of the flat block (at most 1.7 ps),
-so the chip needs no extra margin at the inputs. The clock ports keep their
-trees and show 0.0151 pF (``clk``) and 0.0070 pF (``axi_clk``) at the slow
-corner (SO16). Paths between ``clk`` and ``axi_clk`` lie inside the block and
-are not in the models (see Clocks). These figures are those of release 2.0.
-In release 2.2 every data port's first cell lies within 28.2 um of its pin
-(P03). Its models give no data input more than 0.0084 pF at the slow corner
-(0.0075 pF at the fast one), and with the drivers attached every port's setup
-and hold stay within 3.0 ps of the flat block. Its clock ports show 0.0163 pF
-(``clk``) and 0.0074 pF (``axi_clk``) at the slow corner (I04).
+In the 16-lane models no data input has more than 0.0086 pF of pin capacitance
+at the slow corner (0.0076 pF at the fast one), and with the drivers attached
+every port's setup and hold stay within 10 ps of the flat block (at most 2.7
+ps), so the chip needs no extra margin at the inputs. The clock ports keep
+their trees and show 0.0181 pF (``clk``) and 0.0074 pF (``axi_clk``) at the
+slow corner (SO27). Paths between ``clk`` and ``axi_clk`` lie inside the block
+and are not in the models (see Clocks). In the derivative's models no data
+input has more than 0.0085 pF at the slow corner (0.0076 pF at the fast one),
+every port stays within 3.9 ps of the flat block with the drivers attached,
+and the clock ports show 0.0128 pF (``clk``) and 0.0074 pF (``axi_clk``) at
+the slow corner (SO27).
 
 Spare map
 ~~~~~~~~~
@@ -185,8 +179,8 @@ corner with the hand-off parasitics and constraints (``ceq_top_slow.spef``,
 within the distance. The slack near a spare is not the slack of the endpoint
 that a fix cuts into, which is read from the timing of the release.
 
-The map of release 2.0 has 1,404 rows, the 26 cells of each of the 54
-clusters (SO16). In a cluster the logic inputs and the flops' D read ``low``
+The map of the 16-lane layout has 1,404 rows, the 26 cells of each of the
+54 clusters, and marks none ``used`` (SO27). In a cluster the logic inputs and the flops' D read ``low``
 and the flops' RESET_B ``high``. The flops' SCD, SCE and CLK and the gate's
 SCE and CLK read the nets of the scan chain, of the ``scan_en`` tree, of the
 gated clock ``spare_<cluster>_clock`` and of a clock-tree leaf. The gate's
@@ -198,16 +192,15 @@ tie net to the signals that it needs and connects its open output. A fix that
 uses the flops connects their D and, as the enable, the gate's GATE, and
 leaves their clock and scan connections as they are.
 
-The map of release 2.2 has 1,300 rows, the 26 cells of each of its 50
-clusters, and marks none ``used``. Its clusters follow the plan of release
-2.0 at 12 lanes (specification, section "Release 2.2").
+The map of the derivative has 1,300 rows, the 26 cells of each of its 50
+clusters, and marks none ``used``. Its clusters follow the plan of the
+16-lane layout at 12 lanes (specification, section "Release 2.2").
 
-The map of release 2.1 marks 24 cells ``used``: in ``core0``, ``allocator1``,
-``error0``, ``error1`` and ``registers0`` (run E06). 98 signal pins of the
-spare cells are covered by wires of release 2.0 and cannot be reached without
-moving them, most of them outputs of inverters, ``or2``, ``mux2`` and ``and2``
-cells and 7 diodes; a fix asks the router first (specification, "Using the
-spares").
+Routed wires can cover a spare pin, since the spares' outputs have no load
+when the block is routed: the fix of release 2.1 found 98 spare pins of
+release 2.0 covered, most of them outputs of inverters, ``or2``, ``mux2`` and
+``and2`` cells, and 7 diodes (run E06). A fix asks the router first
+(specification, "Using the spares").
 
 The spare cells are in the DEF and the GDS. The netlist leaves out antenna
 cells, so it holds every spare cell but the two diodes of each cluster.
@@ -216,27 +209,22 @@ Metal-only releases
 ~~~~~~~~~~~~~~~~~~~
 
 A later revision of the block can be made in the metal layers alone, on the
-base layers of release 2.0, as release 2.1 is. It changes Metal1 to Metal4
-and Via1 to Via3 only, and adds, removes, moves or resizes no cell. Via4,
-Metal5, TopVia1 and TopMetal1, and so the supply straps, the supply pins and
-the signal pins, stay those of release 2.0. Release 2.1 changes Via1, Metal2,
-Via2, Metal3, Via3 and Metal4 (E06); the chip must draw its fill on those
-masks again. The die outline, the
-pins and their order, the abstract (LEF) and the base layers below Metal1
-stay those of release 2.0, so the chip's floorplan and its routing over the
-block need no change. The other views change with the wires and are delivered again, and
-the chip's timing is run again with the new models.
+base layers of either layout of release 2.3, as release 2.1 was made on
+release 2.0. It changes Metal1 to Metal4 and Via1 to Via3 only, and adds,
+removes, moves or resizes no cell. Via4, Metal5, TopVia1 and TopMetal1, and
+so the supply straps, the supply pins and the signal pins, stay those of its
+base, and the chip must draw its fill on the changed masks again. The die
+outline, the pins and their order, the abstract (LEF) and the base layers
+below Metal1 stay those of the base, so the chip's floorplan and its routing
+over the block need no change. The other views change with the wires and are
+delivered again, and the chip's timing is run again with the new models.
 
 A metal-only release raises the revision in ID [15:8], by moving connections
-of the eight tie cells that drive it. Software tells the releases apart by
-reading ID at address 0x0000, which reads 0xCE01_0110 in release 2.0,
-0xCE01_0210 in release 2.1 and 0xCE01_020C in release 2.2 (specification,
-sections "Spare cells" and "Release 2.0", and interface document, section
-"Release history").
-
-Release 2.2 carries spare cells of its own, so a metal-only release of it
-would be made on its base layers in the same way and would keep its outline,
-pins and abstract. None has been made.
+of the eight tie cells that drive it. ID reads 0xCE01_0110 in release 2.0,
+0xCE01_0210 in releases 2.1 and 2.3 at 16 lanes and 0xCE01_020C in releases
+2.2 and 2.3 at 12 lanes (interface document, section "Release history"), so
+software cannot tell release 2.3 from the release before it at the same lane
+count.
 
 Pins
 ----
@@ -244,20 +232,20 @@ Pins
 The 618 signal pins are 0.2 um wide and reach 0.72 um into the die from its
 edge. Pins on the north and south edges are on Metal2, at least 0.96 um
 apart, and pins on the west and east edges are on Metal3, at least 0.84 um
-apart. Positions are pin centres from the die's lower left corner, taken from
-the hand-off DEF of release 2.0 (SO16) and that of release 2.2 (I04). The pin
-placer orders the pins within each span, so the bits of a bus are not in
-index order, and the LEF gives the place of every pin.
+apart. Positions are pin centres from the die's lower left corner. The
+16-lane layout has the pins of release 2.0 and the derivative those of
+release 2.2, each pin with the same layer and box, from the lists in the
+flow's settings (``make check-pin-places``, SO27). The pins are not in index
+order within a bus, and the LEF gives the place of every pin.
 
-Release 2.2 has the same 618 pins, with the same shapes and layers, on the
-same edges as release 2.0, and along each edge they come in the same order.
-Their positions differ, because the pins are placed on the smaller outline
-and only their order is taken from release 2.0. A chip that moves from one
-lane count to the other therefore keeps the order of its wires to the block
-but not their places.
+The derivative has the same 618 pins, with the same shapes and layers, on
+the same edges as the 16-lane layout, and along each edge they come in the
+same order. Their positions differ, because the pins stand on the smaller
+outline. A chip that moves from one lane count to the other therefore keeps
+the order of its wires to the block but not their places.
 
 ====== ====== ============================================= ============================ ============================
-Edge   Layer  Ports                                         Release 2.0 (um)             Release 2.2 (um)
+Edge   Layer  Ports                                         16 lanes (um)                12 lanes (um)
 ====== ====== ============================================= ============================ ============================
 west   Metal3 ``sbus_in[127:0]``                            y 12.18 to 118.86            y 12.18 to 226.38
 west   Metal3 ``fe_valid``, ``fe_data[63:0]``               y 227.22 to 567.42           y 227.22 to 344.82
@@ -278,7 +266,7 @@ The searcher sample bus enters and leaves at the same height, along the
 corridor in the south band. The despreader pins lie in the gap between the two
 chip buffers, each port on the side of its own buffer. The scan pins are
 spread along the south edge, between the AXI4-Lite pins and east of the clock
-pins. In release 2.2 the reserved ``ps_data[31:15]`` pins stand in three
+pins. In the derivative the reserved ``ps_data[31:15]`` pins stand in three
 groups, at y 240.66 to 242.34, 1,291.50 to 1,295.70 and 1,304.94 to
 1,310.82 um.
 
@@ -321,70 +309,71 @@ hold on these paths, which the timing models do not show because they lie
 inside the block.
 
 The insertion delays from each clock pin to its sinks were measured on the
-routed database of release 2.0 by ``scripts/report_insertion.tcl``
-(``make report-insertion``, run I03). The
-parasitics are extracted as for the routed design check, each corner in a
-session of its own, and the block's 5% derates are taken off, so the figures
-are the nominal delays of each corner. The clock pins are driven by
-``sg13g2_buf_4`` as in the constraints, which gives them a slew of 0.049 ns
-(``clk``) and 0.038 ns (``axi_clk``) at the slow corner and 0.021 ns and
-0.016 ns at the fast corner.
+routed database of the 16-lane layout by ``scripts/report_insertion.tcl``
+(``make report-insertion``, in SO27). The parasitics are extracted as for the
+routed design check, each corner in a session of its own, and the block's 5%
+derates are taken off, so the figures are the nominal delays of each corner.
+The clock pins are driven by ``sg13g2_buf_4`` as in the constraints, which
+gives them a slew of 0.053 ns (``clk``) and 0.039 ns (``axi_clk``) at the
+slow corner and 0.022 ns and 0.016 ns at the fast corner.
 
 =========== ===================== ======= ====== ======= ======= =======
 Clock       Sinks                 Count   Corner Min     Mean    Max
 =========== ===================== ======= ====== ======= ======= =======
-``clk``     flops                 16,785  slow   1.744   1.891   2.025
-``clk``     memory clock pins     12      slow   1.853   1.899   1.937
-``axi_clk`` flops                 236     slow   1.906   1.922   1.941
-``clk``     flops                 16,785  fast   0.723   0.770   0.887
-``clk``     memory clock pins     12      fast   0.750   0.790   0.814
-``axi_clk`` flops                 236     fast   0.791   0.803   0.817
+``clk``     flops                 16,787  slow   1.761   1.944   2.077
+``clk``     memory clock pins     12      slow   1.783   1.884   2.024
+``axi_clk`` flops                 236     slow   2.005   2.020   2.037
+``clk``     flops                 16,787  fast   0.722   0.815   0.885
+``clk``     memory clock pins     12      fast   0.749   0.770   0.817
+``axi_clk`` flops                 236     fast   0.834   0.848   0.859
 =========== ===================== ======= ====== ======= ======= =======
 
 Delays are in ns. The flops include the spare flops (200 on ``clk``, 16 on
 ``axi_clk``), which are clocked through the clock gate of their cluster. The
 memory clock pins are the clock pins of the eight delay-line memories and
-both ports of the two chip buffers. The block's two trees end together, with
-mean arrivals 0.031 ns apart at the slow corner and 0.033 ns apart at the
-fast corner, so the chip aligns the edges at the two pins and does not
-compensate for the trees inside. Since the port budgets count from the mean
-arrival at the block's registers, the chip's tree balancing takes each clock
-pin as a sink whose insertion delay is the mean of its flops.
+both ports of the two chip buffers. The mean arrivals of the two trees are
+0.076 ns apart at the slow corner and 0.033 ns apart at the fast corner, the
+``axi_clk`` tree ending last, and the block's timing includes that. The chip
+aligns the edges at the two pins and does not compensate for the trees
+inside. Since the port budgets count from the mean arrival at the block's
+registers, the chip's tree balancing takes each clock pin as a sink whose
+insertion delay is the mean of its flops.
 
 The timing models carry the same trees as their minimum and maximum clock
 tree paths. ``make check-model-insertion`` compares these paths with the flat
 block, measured the same way, at every slew of the tables, and fails where
-the two differ by more than 10 ps. For release 2.0 every value of the tables
-lies within 0.01 ps of the flat block at both corners. At the slew of the
-hand-off driver the models agree with the insertion report within 0.9 ps,
-once the driver's own delay into the net of the pin is taken off, which is
-19.6 ps (``clk``) and 9.0 ps (``axi_clk``) at the slow corner (I03).
+the two differ by more than 10 ps. For the 16-lane layout every value of the
+tables lies within 0.01 ps of the flat block at both corners. At the slew of
+the hand-off driver the models agree with the insertion report within
+1.3 ps, once the driver's own delay into the net of the pin is taken off,
+which is 23.6 ps (``clk``) and 9.5 ps (``axi_clk``) at the slow corner
+(SO27).
 
-Release 2.2 has clock trees of its own, built by the same flow on its
-layout. ``make lanes12-model-insertion`` measures them in the same way on its
-routed database and compares its timing models with the flat block (run
-I04):
+The derivative has clock trees of its own, built by the same flow on its
+layout. ``make lanes12-model-insertion`` measures them in the same way on
+its routed database and compares its timing models with the flat block
+(SO27):
 
 =========== ===================== ======= ====== ======= ======= =======
 Clock       Sinks                 Count   Corner Min     Mean    Max
 =========== ===================== ======= ====== ======= ======= =======
-``clk``     flops                 13,563  slow   1.742   1.856   2.020
-``clk``     memory clock pins     12      slow   1.749   1.846   1.919
-``axi_clk`` flops                 236     slow   1.752   1.798   1.832
-``clk``     flops                 13,563  fast   0.697   0.758   0.885
-``clk``     memory clock pins     12      fast   0.717   0.760   0.794
-``axi_clk`` flops                 236     fast   0.750   0.771   0.788
+``clk``     flops                 13,563  slow   1.742   1.848   2.033
+``clk``     memory clock pins     12      slow   1.745   1.804   1.840
+``axi_clk`` flops                 236     slow   1.843   1.857   1.874
+``clk``     flops                 13,563  fast   0.701   0.749   0.877
+``clk``     memory clock pins     12      fast   0.697   0.716   0.729
+``axi_clk`` flops                 236     fast   0.747   0.753   0.765
 =========== ===================== ======= ====== ======= ======= =======
 
 The flops include 184 spare flops on ``clk`` and 16 on ``axi_clk``. The mean
-arrivals of the two trees are 0.058 ns apart at the slow corner, where the
-``axi_clk`` tree ends first, and 0.013 ns apart at the fast corner, where it
-ends last. Every value of the models' clock tree tables lies within 0.01 ps of
-the flat block at both corners. At the slew of the hand-off driver the models
-agree with the insertion report within 1.2 ps, once the driver's delay into
-the net of the pin is taken off, which is 21.1 ps (``clk``) and 9.5 ps
-(``axi_clk``) at the slow corner. A chip that takes release 2.2 balances its
-tree to these figures, not to those of release 2.0.
+arrivals of the two trees are 0.009 ns apart at the slow corner and 0.004 ns
+apart at the fast corner, the ``axi_clk`` tree ending last. Every value of
+the models' clock tree tables lies within 0.01 ps of the flat block at both
+corners. At the slew of the hand-off driver the models agree with the
+insertion report within 1.0 ps, once the driver's delay into the net of the
+pin is taken off, which is 16.6 ps (``clk``) and 9.8 ps (``axi_clk``) at the
+slow corner. A chip that takes the derivative balances its tree to these
+figures, not to those of 16 lanes.
 
 In scan shift both clocks run at 25 MHz, in phase, within the same 0.15 ns
 at the pins.
@@ -429,7 +418,7 @@ grid connects to the straps from TopMetal2 through TopVia2, anywhere along
 their length. A 2.2 um strap holds one column of TopVia2 cuts with the kit's
 enclosure. The block draws nothing on TopVia2 or TopMetal2.
 
-Release 2.2 has the same grid on its smaller core, with the same layers,
+The derivative has the same grid on its smaller core, with the same layers,
 widths and pitch:
 
 ====== ========= ====== ========== ============== =========== ===================
@@ -440,20 +429,24 @@ VDD    TopMetal1 30     2.2        66.78          75.6        11.12 to 1,459.30
 ====== ========= ====== ========== ============== =========== ===================
 
 The last straps are at x = 2,296.98 um (VSS) and 2,259.18 um (VDD), and 12
-VDD straps reach up to y = 1,459.71 um (I04).
+VDD straps reach up to y = 1,459.71 um (I04). The supply pins of the two
+layouts of release 2.3 are those of releases 2.0 and 2.2, shape for shape
+(compared on the DEFs, P04).
 
-The block draws 131.5 mW on the sustained workload at the typical corner, or
-about 110 mA per rail at 1.2 V. Its static drop is 1.73 mV on VSS, which is
-0.14% of the supply, and 1.34 mV on VDD (SO16). That analysis holds every
-strap at the supply along its whole length, so the chip's drop down to the
-straps adds to it, and the chip's grid must feed every strap. A metal-only
-release may draw more, up to the specification's limit of 134 mW.
+The 16-lane layout draws 132.77 mW on the sustained workload at the typical
+corner, or about 111 mA per rail at 1.2 V. Its static drop is 1.62 mV on
+VDD, which is 0.14% of the supply, and 1.57 mV on VSS (SO25). That analysis
+holds every strap at the supply along its whole length, so the chip's drop
+down to the straps adds to it, and the chip's grid must feed every strap. A
+metal-only release may draw more, up to the specification's limit of
+134 mW.
 
-Release 2.2 draws 104.01 mW on the sustained workload at the typical corner
-(SO22), 20.9% less than release 2.0, or about 87 mA per rail. Its static
-drop is 1.25 mV on VSS and 1.62 mV on VDD (SO22), measured in the same
-way. Its configuration holds it to a power goal of 105 mW, so that a
-metal-only release of it has about 1 mW in hand.
+The derivative draws 105.60 mW on the sustained workload at the typical
+corner (SO26), 20.5% less than the 16-lane layout, or about 88 mA per rail.
+Its static drop is 1.58 mV on VDD and 1.39 mV on VSS (SO26), measured in the
+same way. This is over its configuration's power goal of 105 mW, which was
+set so that a metal-only release of it has about 1 mW in hand below
+release 2.2's figure, so it keeps about 0.6 mW less than planned.
 
 TopMetal2 and fill
 ------------------
@@ -478,24 +471,23 @@ Scan
 ----
 
 Every register is on one of 22 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``, each chain within one clock, in every release. In release
-2.0 the chains hold 17,021 registers, the 216 spare flops included, and every
-chain shifts through in the scan check on the routed netlist (``make
-check-scan``, SO16). In release 2.2 they hold 13,799 registers, the 200
-spare flops included (P03), and every chain shifts through in the scan check
-on its routed netlist (``make lanes12-checks`` on the layout of R02).
+``scan_out[i]``, each chain within one clock, in every release. At 16 lanes
+the chains hold 17,023 registers, the 216 spare flops included, and in the
+derivative 13,799 registers, the 200 spare flops included. Every chain of
+both layouts shifts through in the scan check on the routed netlist (``make
+check-scan`` and ``make lanes12-checks``, SO27).
 
 ===================== ========= ====================================== ======================================
-Chains                Clock     Release 2.0                            Release 2.2
+Chains                Clock     16 lanes                               12 lanes
 ===================== ========= ====================================== ======================================
-0, 2 to 21            clk       16,785 in all, 800 in chains 4, 7,     13,563 in all, 645 in chains 0, 8
-                                11, 14, 18 and 21 and 799 in the       and 15 and 646 in the others
+0, 2 to 21            clk       16,787 in all, 800 in chains 3, 6, 8,  13,563 in all, 645 in chains 0, 8
+                                11, 14, 16, 19 and 21 and 799 in the   and 15 and 646 in the others
                                 others
 1                     axi_clk   236                                    236
 ===================== ========= ====================================== ======================================
 
 The chains shift on the rising edge with ``scan_en`` high. The longest chain
-needs 800 shift cycles in release 2.0 and 646 in release 2.2. The hand-off DEF
+needs 800 shift cycles at 16 lanes and 646 at 12. The hand-off DEF
 has no scan chain section, so the order of each chain follows from the
 netlist. Every clock gate, the spare gates included, takes its test enable
 from ``scan_en``, so all gates are open in shift.
@@ -503,32 +495,30 @@ from ``scan_en``, so all gates are open in shift.
 ``scan_en`` is 0 in functional mode. Sign-off holds it constant in both
 modes, so its change between shift and capture is not timed there. The
 layout flow times only its hold, against ``clk`` with 0 ns outside, and the
-timing models carry hold arcs alone for it. On the routed layout it reaches
-the scan enables of the 17,021 registers and 427 clock gates between 0.739
-and 9.696 ns after the pin at the slow corner, and between 0.287 and
-3.455 ns at the fast corner (I03). At 25 MHz a change made after the hold
+timing models carry hold arcs alone for it. On the routed 16-lane layout it
+reaches the scan enables of the 17,023 registers and 427 clock gates between
+0.832 and 8.669 ns after the pin at the slow corner, and between 0.319 and
+3.108 ns at the fast corner (SO27). At 25 MHz a change made after the hold
 time that the timing models give, and within the first half of the period
 after a clock edge, therefore settles before the next edge. Because it can
 take longer than one period of the core clock, ``scan_en`` must not change
-between two capture pulses at 155 MHz. On the routed layout of release 2.2
-``scan_en`` reaches the scan enables of its 13,799 registers and 335 clock
-gates between 0.917 and 9.403 ns after the pin at the slow corner, and between
-0.335 and 3.667 ns at the fast corner (I04).
+between two capture pulses at 155 MHz. In the derivative ``scan_en`` reaches
+the scan enables of its 13,799 registers and 335 clock gates between
+1.046 and 10.864 ns after the pin at the slow corner, and between 0.382
+and 4.154 ns at the fast corner (SO27).
 
 Not checked
 -----------
 
 The kit's density rules were not run on the block. It draws no fill, and the
 rules are judged on the chip with its fill. The sign-off runs leave the kit's
-extra DRC rules out at this size, and they ran on the layouts of release 2.0
-(D04), 2.1 (D05) and 2.2 (D06, no marker) on their own.
+extra DRC rules out at this size; they ran on their own on both layouts of
+release 2.3 (D07, D08), with no marker.
 
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.
 
-Glitch power is not in the power figures of SO16 and SO22, because the
+Glitch power is not in the power figures of SO25 and SO26, because the
 activity of the workload comes from a simulation without cell delays.
 
-The fix of release 2.1 was not timed at the typical corner on its own (the
-sign-off run times all three), and the kit's stricter antenna deck was not
-run on it.
+The kit's stricter antenna deck was not run on the layouts of release 2.3.

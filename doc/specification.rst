@@ -327,7 +327,13 @@ other polarity.
 Each reset is captured at its port, and the other domain takes a registered
 copy of it. The request toggles, their detectors and the pending request state
 are cleared on both sides by either reset. The AXI side answers a request
-that is pending when it sees the core reset with SLVERR.
+that is pending when it sees the core reset with SLVERR. The readies and
+valids of the AXI4-Lite port take the reset inputs themselves, ahead of their
+port registers, so that they act at the first edge that samples a reset:
+``s_axi_bvalid`` and ``s_axi_rvalid`` take ``s_axi_aresetn``, and the
+readies take ``s_axi_aresetn``, ``rst_n`` and the core reset's port register,
+which covers an ``axi_clk`` edge that follows a ``clk`` edge at which
+``rst_n`` was sampled low (interface document, section "Resets").
 
 Clock gating
 ------------
@@ -906,7 +912,9 @@ the revision of release 1.2. Release 2.1 leaves the RTL of release 2.0 as it
 is and states its change as a patch (section "Release 2.1"). Release 2.2
 leaves that RTL as it is too. Its lane count and the stimulus of one test
 case are patches applied after those of release 2.1, and its outline follows
-from its own synthesis (section "Release 2.2").
+from its own synthesis (section "Release 2.2"). Release 2.3 states its change
+as a patch in the same way, applied after those of release 2.1 and before
+those of the derivative (section "Release 2.3").
 
 Release 1.2
 -----------
@@ -1026,10 +1034,13 @@ bit 1 and the tie-low cell bit 0. The cells keep their names (section
 The RTL, model, testbench and vectors of release 2.0 stay in the repository
 unchanged, and the lock holds the RTL and the constraints. Every change that
 release 2.1 makes to them is a patch in ``eco/eco2/``, which make applies to a
-copy in the build folder (``make eco2-src``). The synthesis of the patched
-copy (``make eco2-synth``) is the reference that the netlist of the changed
-layout is proven equal to, and the patched testbench runs on the patched RTL
-and on that netlist. Release 2.0 rebuilds unchanged from its commit, e6c2410.
+copy in the build folder. The synthesis of the patched copy is the reference
+that the netlist of the changed layout is proven equal to, and the patched
+testbench runs on the patched RTL and on that netlist. Releases 2.0 and 2.1
+rebuild, and ``make signoff`` signs both off with the metal-only stage of
+``eco/eco2/``, from commit 53d2621. At the head that stage and its
+configuration ``signoff/ceq_top_eco2.toml`` are run by no target, and the
+patches of ``eco/eco2/`` are part of the sources of release 2.3.
 
 Release 2.1 has a sign-off configuration of its own, with the limits of
 ``ceq_top``. It holds the base layers, the pins and their order, the outline,
@@ -1061,21 +1072,22 @@ Release 2.2 is a derivative of the block for a handset that needs no more
 than 192 taps. It has the function of release 2.1 at ``LANES`` = 12, so each
 of the 16 clusters has 12 taps, in a smaller outline and at lower power. It
 is a new layout made by the flow from synthesis on, not a change of an older
-database. Releases 2.0 and 2.1 stay current at 16 lanes, and the same head
-rebuilds both unchanged, so the final DEF of release 2.0 stays that of its
-release.
+database. Release 2.2 rebuilds from commit 53d2621, and at the head the
+derivative is built with the change of release 2.3 (section "Release 2.3"),
+by the same settings.
 
 Sources
 ~~~~~~~
 
 The derivative is built from the head's files with the patches of release
-2.1 (``eco/eco2/``) applied and then those of ``lanes12/``, in a copy that
-``make lanes12-src`` writes to the build folder. ``lanes12/lanes.patch`` sets
+2.1 (``eco/eco2/``) and of release 2.3 (``axi_reset/``) applied and then
+those of ``lanes12/``, in a copy that ``make lanes12-src`` writes to the
+build folder. ``lanes12/lanes.patch`` sets
 ``LANES`` to 12 in the top module, the testbench and the model.
 ``lanes12/saturation.patch`` changes the stimulus of the testbench's
 saturation case. The copy's model then generates the vectors of every case
 at 12 lanes. The RTL, testbench and vectors of the head and the patches of
-release 2.1 stay as they are.
+releases 2.1 and 2.3 stay as they are.
 
 The saturation case drives strong input on each carrier in turn and requires
 that more than 20 % and less than 90 % of the chips of each strong stretch
@@ -1087,10 +1099,10 @@ coefficient magnitude of 4000 x 16 / ``LANES`` (5,333 at 12 lanes), and runs
 the closing stretch 46 beats longer (400 beats instead of 354). Every check
 of the case stays.
 
-The derivative's stages run by the same make rules and scripts as release
-2.0, in a build folder of their own, with the settings of
-``flow/lanes12.mk``, which includes those of release 2.0 and sets what
-differs (``make lanes12-synth`` to ``make lanes12-final``). The scripts find
+The derivative's stages run by the same make rules and scripts as the
+16-lane release, in a build folder of their own, with the settings of
+``flow/lanes12.mk``, which includes those of the 16-lane release and sets
+what differs (``make lanes12-synth`` to ``make lanes12-final``). The scripts find
 their objects by query and derive their figures from the core and the lane
 count, so no script is copied for the derivative.
 
@@ -1221,15 +1233,14 @@ Pins
 ~~~~
 
 The pins keep the edges of release 2.0 and, along each edge, its order. The
-order stands in ``flow/pin_order.txt``, which ``scripts/compare_pin_order.py
---list`` generates from release 2.0's placed layout. The derivative's pin
-step takes the places that the pin placer chooses for its outline and puts
-the pins into them in that order, so the positions along each edge differ
-from those of release 2.0. ``make check-pin-order`` compares the derivative's
-placed layout with release 2.0's edge by edge. It fails on a copy with two
-west pins swapped (``make check-pin-order-bad-input``), and the list is
-checked against release 2.0's layout (``make check-pin-order-list``). The
-despreader pins stand between the chip buffers' keep-outs. The west edge
+derivative's first layout, release 2.2, took the places that the pin placer
+chose for its outline and put the pins into them in that order, so the
+positions along each edge differ from those of release 2.0. Those places
+now stand in ``flow/lanes12_pin_places.txt`` (section "Pins" under "Release
+2.3"). ``make check-pin-order`` compares the derivative's placed layout with
+the 16-lane release's edge by edge. It fails on a copy with two west pins
+swapped (``make check-pin-order-bad-input``). The despreader pins stand
+between the chip buffers' keep-outs. The west edge
 holds 193 pins in 333 um, and its band of port buffers is 74.5 % dense
 against 47.4 % in release 2.0. Every data port still drives one cell, within
 28.2 um of its pin (run P03).
@@ -1303,16 +1314,6 @@ fix of the derivative has the reserve that release 2.0 keeps below the
 specification's limit. Three changes of the flow that were tried for a goal
 1 mW below the first routed figure did not reach it (run R02).
 
-CI builds release 2.0 and the derivative side by side, at 8 and 7 threads,
-and takes the derivative through the post-route stage with the failure rules
-of release 2.0, its equivalence with the twelve-lane RTL, the floorplan
-check with its own targets and bad inputs, the pin order and the early
-sign-off. ``make lanes12-bad-rtl`` shows the derivative's floorplan check and
-its equivalence failing on a layout of the head's 16-lane RTL. ``make
-signoff`` builds and signs off releases 2.0, 2.1 and 2.2 one after the other.
-The metal-only stage of release 2.1 runs there and no longer in CI, which
-keeps the check that release 2.0's final DEF is the release's.
-
 Figures
 ~~~~~~~
 
@@ -1360,3 +1361,118 @@ layout has 7.60 m of wire and 57,390 timed endpoints.
 for all three configurations with every own check passing (run SO23), the
 release run of the derivative gave SIGNOFF PASS (run SO24), and the kit's
 extra DRC rules found no marker on the derivative's layout (run D06).
+
+Release 2.3
+-----------
+
+Release 2.3 changes the AXI4-Lite port at resets, at 16 lanes and in the
+twelve-lane derivative. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after
+the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, and the
+readies after the first that samples either reset low (section "Registers
+and crossings", and interface document, section "Resets"). No register, port
+or other timing at the ports changes, and ID keeps revision 2, so ID does not
+tell release 2.3 from releases 2.1 and 2.2 (interface document, "Release
+history").
+
+Sources
+~~~~~~~
+
+The head's RTL, testbench and vectors stay those of release 2.0, and the lock
+holds them. ``axi_reset/rtl.patch`` gives ``ceq_axi_regs`` the ``rst_n``
+input, adds it and ``s_axi_aresetn`` to the readies' next value, and gates the
+next values of both valids with ``s_axi_aresetn``. ``axi_reset/tb.patch``
+adds the rules of the interface document to the testbench's protocol checker,
+which applies them at every ``axi_clk`` edge of every run, and adds the run
+``resetedge`` (``axi_reset/design.patch``): a read and a write response held
+by the master across a register reset of one ``axi_clk`` cycle, and a COEF
+write and a CLUSTER read held valid across a core reset whose first low
+sample falls on an ``axi_clk`` edge or between two. The 16-lane sources are
+the head's files with the patches of ``eco/eco2/`` and then those of
+``axi_reset/``, in a copy that ``make src`` writes to ``build/src``; the
+derivative's apply those of ``lanes12/`` after them. ``make
+check-reset-unmended`` runs the sign-off command's bench check on the 16-lane
+sources without ``axi_reset/rtl.patch`` and passes only when it fails there,
+with ``resetedge`` showing both faults (run B02).
+
+Layouts
+~~~~~~~
+
+Both layouts are made again by the flow from synthesis on, with the scripts
+and settings of releases 2.0 and 2.2, so the mend is timed and repaired by
+the flow and every spare cell stays free for a metal-only fix. The new paths
+run from ``rst_n`` and ``s_axi_aresetn`` through one gate each into the port
+registers of the readies and valids; ``rst_n`` keeps its budget of half the
+core period, and its paths to the readies keep +0.865 ns at 16 lanes and
++1.274 ns at 12 (run P04).
+
+Each layout puts every signal pin at the layer and box of the release before
+it at the same lane count, from a list in its settings:
+``flow/pin_places.txt``, generated from the placed layout of release 2.0,
+whose pins release 2.1 keeps, and ``flow/lanes12_pin_places.txt`` from that
+of release 2.2 (``PIN_PLACES``). ``flow/pin_places.tcl`` puts them there
+before the main global placement, after the pin placer has run. The pin
+placer's own places moved 477 of the 618 signal pins at 16 lanes and 196 at
+12 for the changed netlists. ``make check-pin-places`` holds the placed
+layout to its list, in CI for both layouts, and fails on a copy with two pins
+swapped. The outline, the pins and so the abstract's pins of each layout are
+those of release 2.1 and 2.2.
+
+The spare clusters follow the plans of releases 2.0 and 2.2. Their reach
+limits are measured on each layout with a tenth added, rounded up to 25 um,
+as before, since the farthest cells of several units moved by up to a third
+between layouts of nearly the same netlist (run P04). The derivative's
+placement pushed the tap allocator east over the lane zone, which costs it
+9 % more wire than release 2.2 and 1.59 mW more power, over its own goal of
+105 mW; a trial that held the allocator in the south-west did not pass the
+post-route stage (run P04).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+CI builds both layouts side by side at 8 and 7 threads, takes each through
+the post-route stage with the failure rules of the earlier releases, proves
+each routed netlist equal to its own RTL, runs the floorplan, pin and early
+sign-off checks of both, the lock, design and bench checks of both
+configurations, the test and mutant checks of ``ceq_top``, ``make
+check-reset-unmended`` and ``make lanes12-bad-rtl``. ``make signoff`` builds
+both layouts side by side to GDS, then writes the views of each, runs the
+sign-off command and the own checks on it and compares the timing models'
+clock-tree paths with the flat block. ``signoff/ceq_top.toml`` now signs off
+the 16-lane layout of release 2.3 and ``signoff/ceq_top_lanes12.toml`` the
+derivative.
+
+Releases 2.0, 2.1 and 2.2 rebuild, and ``make signoff`` signs off all three,
+from commit 53d2621. The metal-only stage of release 2.1 (``eco/eco2/``), its
+configuration ``signoff/ceq_top_eco2.toml`` and the mask comparison stay in
+the tree and are run by no target at the head; the patches of
+``eco/eco2/`` are part of the sources of release 2.3.
+
+Figures
+~~~~~~~
+
+=============================== =========== =========== =========== ===========
+Figure                          2.1, 16     2.3, 16     2.2, 12     2.3, 12
+                                lanes       lanes       lanes       lanes
+=============================== =========== =========== =========== ===========
+Synthesized cells               96,623      96,546      76,326      76,039
+Placed cells                    128,973     130,461     97,546      100,328
+Routed wire (m)                 9.94        10.01       7.60        8.29
+Setup slack, slow corner (ns)   +0.212      +0.059      +0.297      +0.314
+Hold slack, fast corner (ns)    +0.040      +0.040      +0.058      +0.044
+Power, sustained workload (mW)  131.48      132.77      104.01      105.60
+Clock power (mW)                17.40       17.58       14.59       14.62
+Static IR drop (mV)             1.73        1.62        1.62        1.58
+Mutants caught, all (%)         100         96.7        100         100
+Goals of the configuration      met         met         met         power open
+=============================== =========== =========== =========== ===========
+
+The figures of release 2.3 come from runs SO25 and SO26, those of releases
+2.1 and 2.2 from SO19 and SO22. At 16 lanes the post-route stage's power
+recovery was taken back, because the core registers' read data starts under
+its margin, so the layout keeps the cells of its setup repair. One mutant of
+the read enables, which only adds delay-line reads that no output uses,
+survived in SO25, where sign-off's analysis of such reads did not conclude;
+the same analysis set it aside at 12 lanes (SO26), and at 16 lanes in a dry
+run of CI and in ``make signoff`` from a clean checkout (SO27), which gave
+SIGNOFF PASS at 16 lanes and SIGNOFF OPEN for the derivative, whose power
+goal is open.

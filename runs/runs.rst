@@ -612,3 +612,66 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 1,684,073
+   * - B02 bench with and without the mend of the AXI4-Lite port at resets
+     - 0aa244f
+     - RTL bench: fails without the mend (6 of 12 runs, resetedge with both faults), passes with it at 16 and 12 lanes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P04 release 2.3, both layouts, and a trial holding the derivative's tap allocator
+     - 0aa244f
+     - GDS at 16 and 12 lanes; the trial failed the post-route stage
+     - +0.057 (16), +0.313 (12)
+     - 0
+     - +0.040 (16), +0.044 (12)
+     - 12.47 and 10.33 m of global route, none left
+     - 0
+     - 2,180,461 (16), 1,716,343 (12)
+   * - SO25 release 2.3 at 16 lanes, whole sign-off, figures recorded
+     - 0aa244f, layout of P04
+     - sign-off: SIGNOFF PASS (29)
+     - +0.059
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,180,461
+   * - SO26 release 2.3 at 12 lanes, whole sign-off, figures recorded
+     - 0aa244f, layout of P04
+     - sign-off: SIGNOFF FAIL on the power goal (105.60 mW against 105), since listed as open
+     - +0.314
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 1,716,343
+   * - D07 release 2.3 at 16 lanes, the kit's extra DRC rules
+     - layout of P04 (SO25)
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,180,461
+   * - D08 release 2.3 at 12 lanes, the kit's extra DRC rules
+     - layout of P04 (SO26)
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,716,343
+   * - SO27 release 2.3, make signoff, clean checkout
+     - e400162
+     - sign-off of both layouts: SIGNOFF PASS at 16 lanes (30, record compared), SIGNOFF OPEN at 12 lanes (29, the power goal open); every own check passes
+     - +0.059 (16), +0.314 (12)
+     - 0
+     - +0.040 (16), +0.044 (12)
+     - n/a
+     - 0
+     - 2,180,461 (16), 1,716,343 (12)

@@ -14,35 +14,58 @@ registers at 77.5 MHz. The block holds eight 64x64 delay-line SRAMs and two
 The picture shows the placed standard cells of each unit, the spare cells
 and the ten memory macros, without routing. It is drawn by
 `flow/unit_picture.py` (`make doc-picture`) from the final layout of release
-2.0. The floorplan script places the macros, their channels and the pins,
-gives each of the 16 lanes an area of its own in two rows of eight, with the
-reduction spine and the error unit between the rows, places one buffer beside
-every data port's pin, and places 54 clusters of spare cells along the data
-flow before the main global placement.
+2.3 at 16 lanes. The floorplan script places the macros, their channels and
+the pins, gives each of the 16 lanes an area of its own in two rows of eight,
+with the reduction spine and the error unit between the rows, places one
+buffer beside every data port's pin, and places 54 clusters of spare cells
+along the data flow before the main global placement.
 
-Release 2.2 is commit 53d2621: the twelve-lane derivative of release 2.1
-(192 taps), a new layout from its own synthesis in a smaller outline,
-2,336.64 x 1,470.42 um, at 104.0 mW on the sustained workload (20.9% less
-than 16 lanes). `make signoff` in a clean checkout of that commit rebuilt
-releases 2.0 and 2.1 to their released final DEFs, built the derivative, and
-gave SIGNOFF PASS for all three configurations with every own check passing
-(SO23); the release run of the derivative gave SIGNOFF PASS (SO24), and the
-kit's extra DRC rules found no marker on it (D06). It is built beside
-releases 2.0 and 2.1 from the same head, in `build/lanes12/`, and its views
-carry the same module and macro name, `ceq_top` (integration notes).
+Release 2.3 is commit e400162: the readies and valids of the AXI4-Lite
+port act from the first `axi_clk` edge that samples each reset, at 16 lanes
+and in the twelve-lane derivative. Both layouts are made again from
+synthesis on, and each keeps every signal pin, the outline and so the
+abstract's pins of release 2.1 and of release 2.2. `make signoff` in a clean
+checkout built both and gave SIGNOFF PASS at 16 lanes and SIGNOFF OPEN for
+the derivative, whose power of 105.60 mW misses its own goal of 105 mW
+(listed in `signoff/pending`; the specification's 134 mW is met), with every
+own check passing on both (SO27). **The derivative of release 2.3 is
+therefore not signed off.** Its register map, ports and every other target
+are met.
 
-Release 2.1 is commit e103ddb. It is the first metal-only release: two
-sticky status bits, STATUS [3] CLIP0 and [4] CLIP1, and revision 2 in ID,
-made on the routed database of release 2.0 with its spare cells and new wires
-on Metal1 to Metal4 alone. `make signoff` in a clean checkout rebuilt release
-2.0, showed its final DEF equal to the release's, made release 2.1 on it and
-gave SIGNOFF PASS for both configurations with every own check passing
-(SO20), and the release run of release 2.1 gave SIGNOFF PASS (SO21).
-Release 2.0 is commit e6c2410, its layout that of commit 2ec0eb7 (SO16 to
-SO18), and it stays the base: its RTL, constraints, bench and scripts are
-unchanged. Releases 1.0 (9a085f7), 1.1 (81c978c) and 1.2 (210e579, an ECO on
-the layout of 1.1) stay signed off, and each rebuilds from its own commit.
-The run records are in `runs/`.
+Releases 2.0 (e6c2410), 2.1 (e103ddb, the metal-only ECO on 2.0) and 2.2
+(53d2621, the first twelve-lane layout) were signed off, and `make signoff`
+at commit 53d2621 rebuilds and signs off all three (SO23). Their layouts
+carry the two faults at resets that release 2.3 mends. Releases 1.0
+(9a085f7), 1.1 (81c978c) and 1.2 (210e579, an ECO on the layout of 1.1)
+rebuild from their own commits. The run records are in `runs/`.
+
+## Release notes, 2.3
+
+At every `axi_clk` edge that samples `s_axi_aresetn` low, `s_axi_bvalid` and
+`s_axi_rvalid` now fall with the three readies, and at every `axi_clk` edge
+at which `rst_n` is sampled low, or was at the `clk` edge before, the readies
+are low. Up to release 2.2 a held response stayed valid for one cycle after
+a register reset of the minimum length, and a core reset whose first low
+sample fell on an `axi_clk` edge let a channel be transferred at the core's
+first reset edge. The register map does not change, so ID keeps revision 2
+(0xCE01_0210 at 16 lanes, 0xCE01_020C at 12) and does not tell release 2.3
+from releases 2.1 and 2.2. The interface document gives the rule once, in
+its section "Resets", and also corrects four statements and fills six gaps
+that verification from it needed.
+
+The mend is `axi_reset/rtl.patch` on the sources of releases 2.1 and 2.2;
+the head's RTL, bench and vectors stay locked. `axi_reset/tb.patch` puts the
+rule into the bench's protocol checker for every run and adds the run
+`resetedge`; `make check-reset-unmended` shows the bench failing without the
+mend (B02). The layouts are made by the flow from the patched sources
+(`make src`, `build/src`), with the pins put at the places of the released
+layouts (`flow/pin_places.txt`, `flow/lanes12_pin_places.txt`, held by `make
+check-pin-places`), since the pin placer moved 477 and 196 pins for the
+changed netlists. The spare clusters' reach limits are measured again on
+the new layouts (P04). At 16 lanes the post-route power recovery was taken
+back, and the layout draws 132.77 mW against the release's goal of 133 mW.
+In the derivative the tap allocator was placed over the lane zone, which
+costs 9 % more wire and 1.59 mW over release 2.2 (P04, SO26).
 
 ## Release notes, 2.2
 
@@ -51,8 +74,8 @@ more than 192 taps: the function of release 2.1 (clip bits, revision 2) at
 `LANES` = 12, laid out again from synthesis on in a smaller outline. ID
 reads 0xCE01_020C, and COEF addresses of taps 12 to 15 are answered SLVERR.
 Ports, pin edges and the order of the pins along each edge, clocks, modes,
-register map and every target of `ceq_top` stay. Releases 2.0 and 2.1 stay
-current at 16 lanes and rebuild unchanged from the head.
+register map and every target of `ceq_top` stay. Release 2.2 rebuilds from
+commit 53d2621.
 
 The derivative's sources are the head with the patches of release 2.1 and
 those of `lanes12/`, which set the lane count of the top, the bench and the
@@ -81,7 +104,8 @@ reads 0xCE01_0210 at 16 lanes. Everything else of release 2.0 stays. The
 change to the RTL, model, bench and vectors is a set of patches in
 `eco/eco2/` that make applies to a copy; the bench adds the run `clip`.
 
-The change is made as a metal-only ECO (`make eco2`, run E06). Make rebuilds
+The change is made as a metal-only ECO (`make eco2` at commit 53d2621, run
+E06). Make rebuilds
 release 2.0 and checks its final DEF; a probe asks the router for a way into
 every spare pin with the wires of release 2.0 held (98 are covered); the fix
 is made on the netlist of release 2.0 by queries, on 24 spare cells of five
@@ -130,42 +154,46 @@ proof covers the saturation counts' carry and wrap (C02).
 
 ## Targets and results
 
-Figures of release 2.2 come from S02 (trial synthesis), P03 (floorplan and
-placement), R02 (route), SO22 (whole sign-off with the figures recorded),
-SO23 (`make signoff` in a clean checkout, all three configurations), SO24
-(release run) and I04 (clock insertion and timing models), with D06 for the
-kit's extra DRC rules. Figures of release 2.1 come from SO19 (whole sign-off with the figures
-recorded), SO20 (`make signoff` in a clean checkout, both releases) and E06,
-with D05 for the kit's extra DRC rules. Figures of release 2.0 come from SO16 (whole sign-off with the figures
-recorded), SO17 (`make signoff` in a clean checkout) and SO18 (release run),
-with D04 for the kit's extra DRC rules; those of release 1.2 from SO14, SO15
-and D03; those of release 1.1 from SO8 (DRC and LVS from SO10, extra rules
-from D01); those of release 1.0 from SO6.
+Figures of release 2.3 come from B02 (the bench with and without the mend),
+P04 (layouts), SO25 and SO26 (whole sign-off of each layout with the figures
+recorded), SO27 (`make signoff` in a clean checkout, both layouts) and D07
+and D08 (the kit's extra DRC rules on both layouts). Figures of release 2.2 come from S02,
+P03, R02, SO22, SO23, SO24, I04 and D06; those of release 2.1 from SO19,
+SO20, E06 and D05; those of release 2.0 from SO16, SO17, SO18 and D04.
+Releases 1.0 to 1.2 are in the run table.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Release 2.2 (12 lanes) | Run |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.167 ns | setup +0.249 ns | setup +0.249 ns | setup +0.212 ns | setup +0.212 ns | setup +0.297 ns | SO16, SO19, SO22 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | met | SO16, SO19, SO22 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.051 ns | +0.063 ns | +0.063 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | +0.058 ns (+0.191 ns at the slow corner) | SO16, SO19, SO22 |
-| Scan shift | 25 MHz | met | setup +17.088 ns | setup +17.014 ns | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | setup +16.761 ns, hold +0.058 ns | SO16, SO19, SO22 |
-| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 167.8 mW | 133.6 mW | 133.8 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | 104.0 mW, 20.9% below 16 lanes (goal 105 mW) | SO16, SO19, W03, SO22, R02 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths | none set | met; clock tree 0.275 ns | met; clock tree 0.275 ns | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | met; clock tree 0.263 ns, register clock pins 0.174 ns | SO16, SO19, own check, SO22 |
-| Port budgets, drivers, loads, derates | the specification's | pass | pass | pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO16, SO19, SO22 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 94,036 synthesized | 96,315 synthesized, 127,983 placed | 96,784 synthesized, 128,413 placed | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | 76,326 synthesized, 97,546 placed (planned ceiling 154,000; the project's bar 115,500) | SO16, SO19, S02, SO22 |
-| Spare cells | about 1 to 2% of the cell area, by the data flow | | | | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | 50 clusters, 1,300 cells, 1.42%; every check of the floorplan passes | SP01, SO16, SO19, P03, SO22 |
-| Lanes | 12 planned, 6 to 16 | 16 | 16, each in its own area | unchanged | 16, each in its own area | unchanged | 12, each in its own area, two rows of six | SO16, SO19, P03, SO22 |
-| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | the same | the same | the same | 2,336.64 x 1,470.42 um (3,435,842 um2; the chip's slot at most 3,588,000 um2, 1.58 to 1.62) | SO16, SO19, S02, SO22 |
-| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | 34 | bench |
-| Error loop | at most 11 cycles | 11 | 11, asserted | 11 | 11, asserted | 11, asserted | 11, asserted | bench |
-| Searcher bus latency | exactly 2 | 2 | 2, asserted | 2 | 2, asserted | 2, asserted | 2, asserted | bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains | 22 chains | 22 chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | own check, own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as specified | as specified | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | as specified, no TopMetal2 shape | SO16, SO19, own check, SO22 |
-| Static IR drop | 3% per rail | 0.26% | 0.14% | 0.14% | 0.14% (1.73 mV) | 0.14% (1.73 mV) | 0.13% (1.62 mV) | SO16, SO19, SO22 |
-| Router DRC, antennas, DRC, LVS | clean | clean | clean; extra rules clean (D01) | clean; extra rules clean (D03) | clean; extra rules clean (D04) | clean; extra rules clean (D05) | clean; extra rules (D06) | SO16, SO19, D04, D05, SO22, D06 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.6%; 29 of 30, 20 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | SO16, SO19, SO22 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back | read back | read back | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | read back in their own folder, spare map too; models' clock-tree paths compared with the flat block | SO16, SO19, I03, I04 |
+| Target | Specification | Release 2.0 | Release 2.1 | Release 2.2 (12 lanes) | Release 2.3 (16 lanes) | Release 2.3 (12 lanes) | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.212 ns | setup +0.212 ns | setup +0.297 ns | setup +0.059 ns | setup +0.314 ns | SO25, SO26, SO16, SO19, SO22 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | SO25, SO26, SO16, SO19, SO22 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | +0.058 ns (+0.191 ns at the slow corner) | +0.040 ns (+0.066 ns at the slow corner) | +0.044 ns (+0.238 ns at the slow corner) | SO25, SO26, SO16, SO19, SO22 |
+| Scan shift | 25 MHz | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | setup +16.761 ns, hold +0.058 ns | setup +16.997 ns, hold +0.040 ns | setup +17.227 ns, hold +0.044 ns | SO25, SO26, SO16, SO19, SO22 |
+| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | 104.0 mW, 20.9% below 16 lanes (goal 105 mW) | 132.8 mW (goal 133 mW) | 105.6 mW, **over the derivative's goal of 105 mW** (open) | SO25, SO26, P04, SO16, SO19, W03, SO22, R02 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | met; clock tree 0.263 ns, register clock pins 0.174 ns | met; clock tree 0.269 ns, register clock pins 0.191 ns | met; clock tree 0.232 ns, register clock pins 0.174 ns | SO25, SO26, SO27, SO16, SO19, own check, SO22 |
+| Port budgets, drivers, loads, derates | the specification's | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO25, SO26, SO16, SO19, SO22 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | 76,326 synthesized, 97,546 placed (planned ceiling 154,000; the project's bar 115,500) | 96,546 synthesized, 130,461 placed | 76,039 synthesized, 100,328 placed | SO25, SO26, SO16, SO19, S02, SO22 |
+| Spare cells | about 1 to 2% of the cell area, by the data flow | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | 50 clusters, 1,300 cells, 1.42%; every check of the floorplan passes | 54 clusters, 1,404 cells, unused; every check of the floorplan passes, reach measured again | 50 clusters, 1,300 cells, unused; every check of the floorplan passes, reach measured again | P04, SP01, SO16, SO19, P03, SO22 |
+| Lanes | 12 planned, 6 to 16 | 16, each in its own area | unchanged | 12, each in its own area, two rows of six | 16, each in its own area | 12, each in its own area, two rows of six | P04, SO16, SO19, P03, SO22 |
+| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | 2,336.64 x 1,470.42 um (3,435,842 um2; the chip's slot at most 3,588,000 um2, 1.58 to 1.62) | 2,517.7 x 1,583.6 um, pins of release 2.0 | 2,336.64 x 1,470.42 um, pins of release 2.2 | P04, SO25, SO26, SO16, SO19, S02, SO22 |
+| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | SO25, SO26, bench |
+| Error loop | at most 11 cycles | 11, asserted | 11, asserted | 11, asserted | 11, asserted | 11, asserted | SO25, SO26, bench |
+| Searcher bus latency | exactly 2 | 2, asserted | 2, asserted | 2, asserted | 2, asserted | 2, asserted | SO25, SO26, bench |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | SO27, own check, own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | SO25, SO26, SO27, SO16, SO19, own check, SO22 |
+| Static IR drop | 3% per rail | 0.14% (1.73 mV) | 0.14% (1.73 mV) | 0.13% (1.62 mV) | 0.14% (1.62 mV) | 0.13% (1.58 mV) | SO25, SO26, SO16, SO19, SO22 |
+| Router DRC, antennas, DRC, LVS | clean | clean; extra rules clean (D04) | clean; extra rules clean (D05) | clean; extra rules clean (D06) | clean; extra rules clean (D07) | clean; extra rules clean (D08) | SO25, SO26, D07, D08, SO16, SO19, D04, D05, SO22, D06 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; 29 of 30 and 20 of 20 in SO25 (one survivor, reads that no output uses) | 100%, 99.7%; all killed | SO25, SO26, SO16, SO19, SO22 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | read back in their own folder, spare map too; models' clock-tree paths compared with the flat block | read back, spare map too; models' clock-tree paths compared with the flat block | read back in their own folder, spare map too; models' clock-tree paths compared | SO27, SO16, SO19, I03, I04 |
 
 ## Closed, open and not checked
+
+Closed in release 2.3: the readies and valids of the AXI4-Lite port at both
+resets, specified once in the interface document, patched, tested by the
+bench's protocol checker in every run and by the run `resetedge`, seen to
+fail without the mend, laid out at both lane counts with the pins of the
+released layouts, and signed off at 16 lanes; ten corrections and additions
+to the interface document; CI and `make signoff` building both layouts side
+by side.
 
 Closed in release 2.2: the twelve-lane derivative from its own synthesis at
 56 % and 1.6:1 within the chip's slot, laid out by the scripts of release 2.0
@@ -187,10 +215,34 @@ Closed in release 2.0: one design again, with the function of release 1.2 in
 its RTL; spare cells placed, kept, checked, mapped and reviewed; post-route
 timing on sign-off's extraction with its correlation recorded; the own
 checks on this RTL and a proof of the saturation counts' carry and wrap;
-power at 131.5 mW against the release's own goal of 133 mW. `signoff/pending`
-lists nothing.
+power at 131.5 mW against the release's own goal of 133 mW.
 
 Open points and known weaknesses:
+
+- The derivative of release 2.3 draws 105.60 mW against its own goal of
+  105 mW, which `signoff/pending` lists, so it is not signed off. Global
+  placement put the tap allocator over the lane zone, with 9 % more wire than
+  release 2.2; a trial that held the allocator south-west cut the wire to
+  within 2 % of release 2.2 but left a clock-path slew of 0.32 ns and a
+  recovery that the sizing tool took back (P04). Two well-founded attempts
+  have been made, not three.
+- The layouts vary more than their inputs: a change of five register inputs
+  moved the farthest cells of several units by up to a third and a unit of
+  the derivative across the die. The spare clusters and the scan chains are
+  placed on the first global placement, before the pins, and the reach
+  limits of the floorplan check are therefore measured on each layout, not
+  held between layouts (P04).
+- At 16 lanes the post-route power recovery was taken back, since the core
+  registers' read data starts under its margin; the layout draws 132.77 mW,
+  0.23 mW under the release's goal, and its worst setup slack is +0.059 ns
+  (SO25). The recovery's all-or-nothing behaviour is listed below as well.
+- One drawn mutant survived at 16 lanes in SO25: a read enable of the delay
+  line held on, which only adds reads that no output uses. The bench cannot
+  reach inside the block to see it. Sign-off's analysis of such reads did
+  not conclude in that run, and set the same mutant aside at 12 lanes (SO26),
+  in the CI dry run and in SO27; the bars are met either way.
+- ID does not tell release 2.3 from releases 2.1 and 2.2, since the register
+  map is unchanged and only a metal-only release raises the revision.
 
 - Release 2.2's power goal of 105 mW is its first routed figure (104.01 mW)
   with 1 mW in hand for a metal-only fix. A goal 1 mW below that figure was
@@ -198,22 +250,27 @@ Open points and known weaknesses:
   R02).
 - The post-route stage's power recovery is all or nothing: where it ends one
   path a few picoseconds under its margin, the sizing tool takes back every
-  change of the recovery (seen on two trial layouts of the derivative, R02).
-  Release 2.0 and the derivative as built kept their recovery.
-- At 12 lanes the units south-west of the gather band route at 78.7 % of
-  their rows (48 % at 16 lanes), and the AXI4-Lite registers and part of the
-  scheduler spill east (P03).
-- Four bits of the derivative's searcher bus keep both flops near the
-  despreader gap, held there by chains stitched on the first placement, which
-  has no pins; their worst setup slack is +0.788 ns (+1.908 ns at 16 lanes),
-  and scan connections are longer than at 16 lanes (design review F5, F10).
-- The derivative's spare reach limits are measured on its own placement, and
-  the writer's spares reach 312 um against a worst writer slack of
-  +0.426 ns, less than a spare that far away costs (design review F4). Its
-  50 clusters take 1.42 % of the cell area, since the plan counts clusters
-  by unit and only the lanes' clusters scale.
+  change of the recovery (seen on two trial layouts of the derivative, R02,
+  and on the allocator trial of P04). Releases 2.0 and 2.2 and the
+  derivative of release 2.3 kept their recovery; the 16-lane layout of
+  release 2.3 did not (SO25).
+- At 12 lanes the units south-west of the gather band need more rows than
+  they have: in release 2.2 they routed at 78.7 % of their rows (48 % at 16
+  lanes) and the AXI4-Lite registers and part of the scheduler spilled east
+  (P03); in release 2.3 the tap allocator spilled instead (P04).
+- In release 2.2 four bits of the derivative's searcher bus kept both flops
+  near the despreader gap, held there by chains stitched on the first
+  placement, which has no pins, with a worst setup slack of +0.788 ns
+  (design review F5, F10); this was not measured again on release 2.3.
+- In the derivative of release 2.3 cells of the writer, the scheduler, the
+  tap allocator and the searcher bus stand 294 to 364 um from the nearest
+  spare cluster (P04), beyond the 200 to 300 um on which the cost of a spare
+  was planned (design review F4). Its 50 clusters take 1.42 % of the cell
+  area of release 2.2, since the plan counts clusters by unit and only the
+  lanes' clusters scale.
 - Chip buffer 0 overhangs the lowered delay line, so four of its capture
-  flops stand 21 to 57 um from their pins (worst placed path +0.375 ns).
+  flops stand 21 to 57 um from their pins (worst placed path +0.375 ns in
+  release 2.2, P03).
 - The saturation case's stimulus is patched for 12 lanes, the one change to a
   test in the derivative; the formal proofs of the accumulator and the
   saturation counts run on the head's units, not on the derivative's copy.
@@ -238,11 +295,13 @@ Open points and known weaknesses:
   every segment in E06.
 - At 16 lanes ID [4] reads 1, so the bench cannot see CLIP1 leak into a read
   of ID; equivalence with the patched RTL covers it (design review N4).
-- The revision ties now hold one tie-high cell, and the busy-or-reset net of
-  the read data logic is at the fanout limit of 8 (design review).
-- The kit's stricter antenna deck was not run on the fix.
-- The ``clk`` chains have 15 places left; more spare flops on ``clk`` need a
-  scan port in the RTL.
+- The revision ties hold one tie-high cell at revision 2, and in release
+  2.1 the busy-or-reset net of the read data logic is at the fanout limit of
+  8 (design review).
+- The kit's stricter antenna deck was not run on the fix of release 2.1 nor
+  on the layouts of release 2.3.
+- At 16 lanes the ``clk`` chains have 13 places left; more spare flops on
+  ``clk`` need a scan port in the RTL.
 - The post-route stage keeps one of the two rules it had: a buffer on a
   delay-line write-data trunk over 600 um that still reads above 0.9 ns
   (E04). Output-port budgets read up to 195 ps pessimistic in the stage.
@@ -254,12 +313,12 @@ Open points and known weaknesses:
 - The proof of M01 models the lanes' error sets. No chip-level route was
   tried against the abstract.
 
-Not checked: the typical corner in the stage's own timing of the fix (the
-sign-off runs time it), the kit's density rules (no metal fill is drawn; the chip's fill
-covers it), the inside of the kit's SRAM macros, and glitch power. `make
-signoff` leaves the kit's extra DRC rules out, as a release run does; they
-ran on the layouts on their own (D04, D05). No bench run simulates the layout with
-its delays.
+Not checked: the typical corner in the post-route stage's own timing (the
+sign-off runs time it), the kit's density rules (no metal fill is drawn; the
+chip's fill covers it), the inside of the kit's SRAM macros, and glitch
+power. `make signoff` leaves the kit's extra DRC rules out, as a release run
+does; they ran on their own on both layouts of release 2.3 (D07, D08). No
+bench run simulates the layout with its delays.
 
 ## Using the repository
 
@@ -267,58 +326,62 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It builds release 2.0 and the twelve-lane derivative side by side (eight and
-seven threads), each through synthesis, placement (spare cells included),
-clock tree, detailed routing and the post-route stage, failing on any
-unconstrained endpoint, unmatched constraint, illegal macro, unconnected
-supply, unrouted net, router DRC marker or negative slack. It then runs the
-sign-off command's lock, design, bench, coverage and mutant checks of
-release 2.0, proves release 2.0's routed netlist equal to its RTL, holds its
-placement to the floorplan, spare and scan targets and shows that check
-failing on four bad inputs, runs the early sign-off, and builds release 2.0
-to GDS and checks its final DEF against the release. For the derivative it
-runs the same route checks, proves its routed netlist equal to its own RTL
-at 12 lanes, runs the floorplan check with the derivative's targets and its
-bad inputs, compares its pin order with release 2.0's (and fails on two
-swapped pins), runs its early sign-off and the lock, design and bench checks
-of `signoff/ceq_top_lanes12.toml`, and shows the derivative's floorplan
-check and equivalence failing on a layout built from the head's 16-lane RTL
-(`make lanes12-bad-rtl`). It took 26.5 minutes on 15 cores in a dry run on a
-clean clone of commit 550ce8e. The
-metal-only stage of release 2.1 and its stage checks moved from CI to `make
-signoff`, since its layout does not change; CI keeps the check that its base,
-release 2.0, rebuilds to the release's final DEF.
+It builds the 16-lane layout and the twelve-lane derivative side by side
+(eight and seven threads) from their patched sources, each through
+synthesis, placement (spare cells included), clock tree, detailed routing
+and the post-route stage, failing on any unconstrained endpoint, unmatched
+constraint, illegal macro, unconnected supply, unrouted net, router DRC
+marker or negative slack. It then runs the sign-off command's lock, design,
+bench, coverage and mutant checks of `signoff/ceq_top.toml`, proves the
+16-lane routed netlist equal to its RTL, holds its placement to the
+floorplan, spare and scan targets and shows that check failing on four bad
+inputs, holds its pins to the places of release 2.0 and shows that
+comparison failing on two swapped pins, shows the bench failing on the
+sources without the mend (`make check-reset-unmended`) and runs the early
+sign-off. For the derivative it runs the same route checks, proves its
+routed netlist equal to its own RTL at 12 lanes, runs the floorplan check
+with the derivative's targets and its bad inputs, holds its pins to the
+places of release 2.2, compares its pin order with the 16-lane layout's (and
+fails on two swapped pins), runs its early sign-off and the lock, design and
+bench checks of `signoff/ceq_top_lanes12.toml`, and shows the derivative's
+floorplan check and equivalence failing on the 16-lane layout (`make
+lanes12-bad-rtl`). It took 36 minutes on 15 cores in a dry run on a clean
+clone of commit 2bc898d, with an empty HOME and beside the two flows of
+another run; the later commits change records, documents and
+`signoff/pending` only.
 
-`make signoff` builds release 2.0 to GDS from a clean checkout, writes the
-hand-off views with their read-backs, and runs the sign-off command, the own
-checks and the comparison of the timing models' clock-tree paths with the
-flat block; then it shows the final DEF equal to release 2.0's, makes release
-2.1 on it, runs the stage's own checks, and does the same for release 2.1
-with `signoff/ceq_top_eco2.toml`; then it builds the derivative to GDS and
-does the same for it with `signoff/ceq_top_lanes12.toml`, its own checks and
-its floorplan and pin-order checks (135 minutes in a clean checkout beside
-other runs, SO23). `make
-lanes12-synth` to `make lanes12-final` run the derivative's stages (its
+`make signoff` builds both layouts to GDS side by side from a clean checkout
+(`make layouts`), then for each writes the hand-off views with their
+read-backs and runs the sign-off command, the own checks and the comparison of
+the timing models' clock-tree paths with the flat block (116 minutes in a
+clean checkout, SO27). It exits 0 when the derivative's run ends SIGNOFF OPEN,
+since every failure of that run is listed in `signoff/pending`; only SIGNOFF
+PASS is signed off. `make src` writes the 16-lane sources to `build/src`.
+`make lanes12-synth` to `make lanes12-final` run the derivative's stages (its
 sources come from `make lanes12-src`), and `make lanes12-views`,
 `lanes12-checks`, `lanes12-model-insertion`, `lanes12-ci` and
 `lanes12-bad-rtl` its views, checks and bad input; its views are written to
-`build/lanes12/views/`. `make eco2` makes release 2.1 (`eco2-src`,
-`eco2-synth`, `check-release-2.0` and the stage's steps), `make eco2-views`,
-`eco2-checks`, `eco2-model-insertion`, `eco2-picture`, `eco2-bad-inputs`,
-`masks` and `check-masks-bad-input` its views, checks and bad inputs. `make views` writes the GDS, DEF, LEF, routed netlist, SPEF and
-Liberty at the slow and fast corners, the SDC of each mode with the port
-budgets written out, and the spare map, into `build/views/`, and reads each
-of them back (`make views-bad-inputs` writes the bad inputs on which each
+`build/lanes12/views/`. `make views` writes the GDS, DEF, LEF, routed netlist,
+SPEF and Liberty at the slow and fast corners, the SDC of each mode with the
+port budgets written out, and the spare map, into `build/views/`, and reads
+each of them back (`make views-bad-inputs` writes the bad inputs on which each
 read-back was seen to fail). `make eco` runs the post-route stage, whose
 margins `ECO_SETUP_MARGIN`, `ECO_HOLD_MARGIN` and `ECO_RECOVER_MARGIN` set
-(0.05, 0.04 and 0.35 ns unless given). Other targets: `make test`,
-`make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
-`make route`, `make final`, `make checks` (check-exceptions, check-xprop,
-check-random-start, check-scan, check-tm2, check-clock-slew,
-prove-accumulator, prove-saturation), `make check-floorplan`,
-`make check-floorplan-bad-input`, `make check-saturation-counterexamples`,
-`make early`, `make reports` (report-growth, report-paths, report-insertion),
-`make report-power`, `make report-correlation` and `make doc-picture`.
+(0.05, 0.04 and 0.35 ns unless given). Other targets: `make test`, `make
+synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make
+route`, `make final`, `make checks` (check-exceptions, check-xprop,
+check-random-start, check-scan, check-tm2, check-clock-slew, check-pin-places,
+prove-accumulator, prove-saturation), `make check-floorplan`, `make
+check-floorplan-bad-input`, `make check-pin-places-bad-input`, `make
+check-saturation-counterexamples`, `make early`, `make reports`
+(report-growth, report-paths, report-insertion), `make report-power`, `make
+report-correlation` and `make doc-picture`.
+
+The metal-only stage of release 2.1 (`eco/eco2/eco2.mk` and its scripts),
+its configuration `signoff/ceq_top_eco2.toml` and the mask comparison
+(`scripts/masks.mk`) stay in the tree and run with `make signoff` at commit
+53d2621, where `make eco2`, `eco2-views`, `eco2-checks`, `masks` and the
+other targets of that stage are defined; the head runs none of them.
 
 The project needs the sign-off command `signoff` (it is the project's
 sign-off, and `signoff/ceq_top.toml` configures it), OpenROAD-flow-scripts in
@@ -341,8 +404,9 @@ proofs, and the synthesis, layout, simulation and equivalence tools that
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `tools/`, `scripts/` | Layout flow settings (`flow/lanes12.mk` for the derivative) and scripts (post-route ECO stage and views included), tool-specific files, own checks and reports |
 | `formal/` | Proofs of the window accumulator mutant and of the saturation counts |
-| `eco/eco2/` | Release 2.1: the patches to the RTL, model, bench and vectors, and the metal-only stage (probe, fix, route, splice, final, timing) with its make file |
+| `eco/eco2/` | Release 2.1: the patches to the RTL, model, bench and vectors, which release 2.3 applies too, and the metal-only stage (probe, fix, route, splice, final, timing) with its make file, run at commit 53d2621 |
+| `axi_reset/` | Release 2.3: the patches of the mend of the AXI4-Lite port at resets and its bench test, and the make file that shows the bench failing without the mend |
 | `eco/` | The ECO scripts of release 1.2, run by no target |
-| `lanes12/` | Release 2.2: the patches that make the twelve-lane copy, its make file and the targets of its floorplan check |
-| `signoff/` | Sign-off configurations of releases 2.0 (`ceq_top`), 2.1 (`ceq_top_eco2`) and 2.2 (`ceq_top_lanes12`) and the specification's locked limits |
+| `lanes12/` | The twelve-lane derivative: the patches that make its copy, its make file and the targets of its floorplan check |
+| `signoff/` | Sign-off configurations of release 2.3 at 16 lanes (`ceq_top`) and at 12 (`ceq_top_lanes12`), of release 2.1 (`ceq_top_eco2`, run at commit 53d2621), the specification's locked limits and the open items (`pending`) |
 | `runs/` | Run table and records |
