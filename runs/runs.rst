@@ -675,3 +675,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,180,461 (16), 1,716,343 (12)
+   * - SO28 release 2.3 at 16 lanes, whole sign-off, release bars
+     - 534f0c4, layout of P04
+     - sign-off: SIGNOFF PASS (30, lock and record compared)
+     - +0.059
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 2,180,461

@@ -28,9 +28,9 @@ abstract's pins of release 2.1 and of release 2.2. `make signoff` in a clean
 checkout built both and gave SIGNOFF PASS at 16 lanes and SIGNOFF OPEN for
 the derivative, whose power of 105.60 mW misses its own goal of 105 mW
 (listed in `signoff/pending`; the specification's 134 mW is met), with every
-own check passing on both (SO27). **The derivative of release 2.3 is
-therefore not signed off.** Its register map, ports and every other target
-are met.
+own check passing on both (SO27), and the release run of the 16-lane layout
+gave SIGNOFF PASS (SO28). **The derivative of release 2.3 is therefore not
+signed off.** Its register map, ports and every other target are met.
 
 Releases 2.0 (e6c2410), 2.1 (e103ddb, the metal-only ECO on 2.0) and 2.2
 (53d2621, the first twelve-lane layout) were signed off, and `make signoff`
@@ -156,7 +156,8 @@ proof covers the saturation counts' carry and wrap (C02).
 
 Figures of release 2.3 come from B02 (the bench with and without the mend),
 P04 (layouts), SO25 and SO26 (whole sign-off of each layout with the figures
-recorded), SO27 (`make signoff` in a clean checkout, both layouts) and D07
+recorded), SO27 (`make signoff` in a clean checkout, both layouts), SO28
+(release run at 16 lanes) and D07
 and D08 (the kit's extra DRC rules on both layouts). Figures of release 2.2 come from S02,
 P03, R02, SO22, SO23, SO24, I04 and D06; those of release 2.1 from SO19,
 SO20, E06 and D05; those of release 2.0 from SO16, SO17, SO18 and D04.
@@ -240,7 +241,8 @@ Open points and known weaknesses:
   line held on, which only adds reads that no output uses. The bench cannot
   reach inside the block to see it. Sign-off's analysis of such reads did
   not conclude in that run, and set the same mutant aside at 12 lanes (SO26),
-  in the CI dry run and in SO27; the bars are met either way.
+  in the CI dry run and in SO27, but not in SO28; the bars are met either
+  way.
 - ID does not tell release 2.3 from releases 2.1 and 2.2, since the register
   map is unchanged and only a metal-only release raises the revision.
 
