@@ -77,7 +77,7 @@ proc negative_total {scene delay} {
   return $total
 }
 
-proc violators {file} {
+proc slew_violators {file} {
   set pins {}
   set stream [open $file]
   foreach line [split [read $stream] \n] {
@@ -86,7 +86,11 @@ proc violators {file} {
     }
   }
   close $stream
-  llength [lsort -unique $pins]
+  lsort -unique $pins
+}
+
+proc violators {file} {
+  llength [slew_violators $file]
 }
 
 # Sign-off also holds the nets that case analysis keeps constant, such as the
@@ -215,7 +219,8 @@ foreach mode {func shift} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
-set result [figures routed]
+set stage routed
+set result [figures $stage]
 
 # Each round repairs on the last extraction, with estimates for the nets that it
 # changes, so the layout is extracted again after every round that changed it.
@@ -235,6 +240,17 @@ while {$round < 3} {
   global_route -start_incremental
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
   source $platform/setRC.tcl
+
+  # Where setup is met as routed, the recovery comes first, judged on the
+  # extraction alone. On the derivative's layout of release 2.3 it was undone
+  # in full when it followed the buffers of the slew repair, whose wires are
+  # only estimated, and kept 1.4 % of cell area when it came before them, with
+  # the worst slack unchanged.
+  set recovered 0
+  if {$round == 1 && !$repair_setup} {
+    repair_timing -recover_power 100 -setup_margin $recover_margin -verbose
+    set recovered 1
+  }
 
   # Each write-data bit reaches the buffers in the delay-line channels over one
   # trunk along the channel mouths, up to 2.6 mm long, which repair does not cut
@@ -274,6 +290,70 @@ while {$round < 3} {
     puts "eco: round $round: $trunk write-data trunks buffered"
   }
 
+  # The tree builder estimates its wires as if the delay-line macros were not
+  # there, so a tree buffer in a channel is reached round the macros through
+  # the channel's mouth. On the derivative's layout with the tap allocator held
+  # south-west, such a net of 1.9 mm read 0.32 ns at its load in the channel,
+  # over the clock-path limit of 0.3 ns, and repair leaves clock nets alone. So
+  # the loads in a channel of a clock net that breaks its slew limit there are
+  # driven from a buffer at the channel's mouth, east of the macros.
+  if {$electrical > 0} {
+    set units [$block getDbUnitsPerMicron]
+    set banks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        lappend banks [list [[$inst getBBox] yMin] [$inst getBBox]]
+      }
+    }
+    set gaps {}
+    set banks [lsort -integer -index 0 $banks]
+    foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
+      set low [lindex $lower 1]
+      set high [lindex $upper 1]
+      if {[$low yMax] < [$high yMin]} {
+        lappend gaps [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+      }
+    }
+    set channel_loads {}
+    foreach pin [slew_violators $reports/${stage}_slew.rpt] {
+      set object [get_pins -quiet $pin]
+      if {$object eq "" || [get_property $object direction] ne "input"} continue
+      set net [[sta::sta_to_db_pin $object] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      lassign [[[sta::sta_to_db_pin $object] getInst] getLocation] x y
+      foreach gap $gaps {
+        lassign $gap x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          dict set channel_loads [list [$net getName] $gap] $object
+        }
+      }
+    }
+    set mouth 0
+    dict for {key object} $channel_loads {
+      lassign [lindex $key 1] x1 y1 x2 y2
+      set loads {}
+      set total 0
+      foreach load [get_pins -of_objects [get_nets -of_objects $object] -filter "direction == input"] {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          lappend loads $load
+          incr total $y
+        }
+      }
+      # the tool makes the names unique, so the new cell is taken as returned
+      set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x2 / double($units) + 10}] [expr {$total / [llength $loads] / double($units)}]] \
+        -buffer_name clock_mouth_${round}_$mouth -net_name clock_mouth_${round}_$mouth]
+      if {[catch {sta::sta_to_db_inst $buffer} inst]} {
+        set inst $buffer
+      }
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      puts "eco: round $round: [$inst getName] drives [llength $loads] clock loads in the channel at y [expr {[lindex [$inst getLocation] 1] / double($units)}] um"
+      incr mouth
+    }
+    puts "eco: round $round: $mouth clock nets into delay-line channels buffered at the mouth"
+  }
+
   # The wires are extracted here, so a tenth of the slew limit is kept in hand,
   # not the flow's 40%, which made this stage buffer every net over 0.6 ns and
   # cost the hold of the buffered paths.
@@ -291,8 +371,9 @@ while {$round < 3} {
 
   # The first round gives back the slack above the recovery margin, by sizing
   # cells down, since the global routes read setup worse than this extraction
-  # and repair there sized cells up for it.
-  if {$round == 1} {
+  # and repair there sized cells up for it. Where setup needs repair, the
+  # recovery follows it.
+  if {$round == 1 && !$recovered} {
     repair_timing -recover_power 100 -setup_margin $recover_margin -verbose
   }
 
@@ -416,7 +497,8 @@ while {$round < 3} {
   }
 
   extract round$round
-  set result [figures round$round]
+  set stage round$round
+  set result [figures $stage]
 }
 
 # Where no round changed a cell, the routed database goes on as it is.

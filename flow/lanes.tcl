@@ -195,3 +195,26 @@ utl::info FLW 952 [format "spine: reduction %d cells, %.0f um2, error %d cells, 
   [llength [dict get $spine reduce]] $reduce_area [llength [dict get $spine error]] $error_area \
   [expr {$right - $west}] $spine_height $west $spine_bottom $error_west $error_east]
 utl::info FLW 953 "$shared logic cells serve several lanes and stay free"
+
+# Where the settings give an area for the tap allocator (x1 y1 x2 y2 in um), its
+# registers and clock gates are held to it during global placement as well, and
+# released with the lanes. The logic between them follows by its wires.
+if {[info exists ::env(ALLOCATOR_AREA)] && $::env(ALLOCATOR_AREA) ne ""} {
+  if {[llength $::env(ALLOCATOR_AREA)] != 4} {
+    utl::error FLW 956 "ALLOCATOR_AREA wants x1 y1 x2 y2 in um, not '$::env(ALLOCATOR_AREA)'"
+  }
+  lassign $::env(ALLOCATOR_AREA) x1 y1 x2 y2
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tap_alloc\.} [$inst getName]] && ![$inst isFixed] && [$inst getGroup] eq "NULL"} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0} {
+    utl::error FLW 957 "no cell of the tap allocator found by name"
+  }
+  fence $block $units allocator [list [list $x1 $y1 $x2 $y2]] $insts
+  set area [total_area $insts $units]
+  utl::info FLW 958 [format "tap allocator: %d cells, %.0f um2 in %.2f x %.2f um at (%.2f, %.2f), %.1f %% full" \
+    [llength $insts] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1 [expr {100 * $area / ($x2 - $x1) / ($y2 - $y1)}]]
+}

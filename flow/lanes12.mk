@@ -19,3 +19,9 @@ export PIN_PLACES = $(FLOW)/lanes12_pin_places.txt
 # spread further, so three of the six open-area clusters of release 2.0 go to
 # the CPICH units, the writer and the searcher bus.
 export SPARE_COUNTS = cpich 3 writer 4 bus 2 grid 3
+
+# The tap allocator's registers are held during global placement where release
+# 2.2 placed it, south-west below the delay line, near the scheduler and the
+# memories that it addresses. Left free, global placement of the release 2.3
+# netlist spread it east over the lane zone, with 9 % more wire.
+export ALLOCATOR_AREA = 540 60 795 345
