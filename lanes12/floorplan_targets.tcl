@@ -37,21 +37,21 @@ set delay_line_pairs 4
 set routing_layers {Metal2 Metal5}
 
 # Reach of each unit's named cells to the nearest spare cluster, in um: the
-# distance measured on the placed layout of release 2.3 at 12 lanes, with a
-# tenth added and rounded up to 25 um. The delay-line cells stand in the
-# channels, which hold no spares.
+# distance measured on the placed layout of release 2.3 at 12 lanes, with the
+# tap allocator held south-west, with a tenth added and rounded up to 25 um.
+# The delay-line cells stand in the channels, which hold no spares.
 set reaches {
-  error {^u_error\.} 100
-  registers {^u_axi_regs\.} 225
-  core {^(u_core_regs\.|cf_rdata)} 250
-  scheduler {^u_sched\.} 350
-  allocator {^(u_tap_alloc\.|message)} 350
-  reduction {^u_reduce\.} 175
+  error {^u_error\.} 125
+  registers {^u_axi_regs\.} 300
+  core {^(u_core_regs\.|cf_rdata)} 350
+  scheduler {^u_sched\.} 300
+  allocator {^(u_tap_alloc\.|message)} 200
+  reduction {^u_reduce\.} 225
   gather {^u_gather\.} 275
-  cpich {^u_writer\.u_cpich[01]\.} 100
-  writer {^(u_writer\.|beat_)} 325
-  {delay line} {^u_delay_line\.} 1075
-  {chip buffers} {^u_chip_buf[01]\.} 375
-  {searcher bus} {^u_sbus\.} 425
-  lanes {^g_lane\\?\[} 400
+  cpich {^u_writer\.u_cpich[01]\.} 325
+  writer {^(u_writer\.|beat_)} 300
+  {delay line} {^u_delay_line\.} 1100
+  {chip buffers} {^u_chip_buf[01]\.} 325
+  {searcher bus} {^u_sbus\.} 375
+  lanes {^g_lane\\?\[} 350
 }
