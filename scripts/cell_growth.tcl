@@ -39,7 +39,7 @@ proc purpose {name master origin} {
   if {[string match sg13g2_tie* $cell]} { return tie }
   if {$cell eq "sg13g2_slgcp_1"} { return "clock gate" }
   if {[string match sg13g2_*df* $cell]} { return register }
-  if {[regexp {^(clkbuf_|clkinv|clkload|channel_clock_buffer_|axi_clk_delay)} $name]} {
+  if {[regexp {^(clkbuf_|clkinv|clkload|channel_clock_buffer_|clock_mouth_|axi_clk_delay)} $name]} {
     return [expr {[string match sg13g2_inv* $cell] ? "clock tree inverter" : "clock tree buffer"}]
   }
   if {$prefix in {input output}} { return "port buffer" }

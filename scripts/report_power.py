@@ -20,7 +20,7 @@ GROUPS = [
     ("chip-buffer macros", "chip-buffer macros", None, r"RM_IHPSG13_2P_\w+"),
     ("clock-tree buffers", "core clock", rf"{CLOCK_BUFFER}_clk", BUFFER),
     ("clock-tree buffers", "gated branches", rf"{CLOCK_BUFFER}__\d+_", BUFFER),
-    ("clock-tree buffers", "delay-line channel clocks", rf"{CLOCK_BUFFER}_channel_clock_\d+|channel_clock_buffer_\d+", BUFFER),
+    ("clock-tree buffers", "delay-line channel clocks", rf"{CLOCK_BUFFER}_channel_clock_\d+|channel_clock_buffer_\d+|clock_mouth_\d+_\d+", BUFFER),
     ("clock-tree buffers", "register clock", rf"{CLOCK_BUFFER}_axi_clk|axi_clk_delay\d+", BUFFER),
     ("clock-tree buffers", "other clock-tree cells", r"(clkbuf|clkinv|clkload)\w*", BUFFER),
     ("repair and port buffers", "design and setup repair", r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split)\d+", BUFFER),
@@ -51,7 +51,7 @@ UNITS = [
     (r"u_(axi|core)_regs\..*|cf_rdata\[\d+\]\$_\w+", "registers"),
     (r"u_sbus\..*", "searcher bus"),
     (r"[A-Za-z]\w*(\[\d+\])*\$_\w+", "core reset and port registers"),
-    (r"(clkbuf|clkinv|clkload|channel_clock_buffer|axi_clk_delay)\w*", "clock tree"),
+    (r"(clkbuf|clkinv|clkload|channel_clock_buffer|clock_mouth|axi_clk_delay)\w*", "clock tree"),
     (r"(FILLER|ANTENNA)_[\d_]+", "fill and antenna"),
 ]
 PORT_UNITS = [
