@@ -696,13 +696,13 @@ Review of the release 2.1 plan and fix
 --------------------------------------
 
 The plan of release 2.1 was reviewed before the fix with two serious faults,
-M1 and M2, which changed the plan. After the fix was made, one reviewer was
-given the specification's change, the netlist difference between releases 2.0
-and 2.1 and the stage's scripts, and nothing else. The reviewer evaluated the
+M1 and M2, which changed the plan. After the fix was made, a review that
+read the specification's change, the netlist difference between releases 2.0
+and 2.1 and the stage's scripts, and nothing else, evaluated the
 edited cells as Boolean functions over every combination of state, event,
 reset, clear and write data (128 cases for each sticky bit and 2,048 for each
 read data bit) and found no case where the edited netlist differs from the
-specification. The reviewer made no layout or timing run, so the figures of
+specification. The review made no layout or timing run, so the figures of
 N1 and N2 were estimates; the measured ones are in the cover column.
 
 .. list-table::
@@ -809,7 +809,7 @@ Review of the release 2.2 plan
 ------------------------------
 
 The first plan of release 2.2 laid out the 16-lane function of release 2.1
-in an outline 10 % smaller. One reviewer was given the requirements, the
+in an outline 10 % smaller. A review read the requirements, the
 plan, and the specification, flow scripts and run records of releases 2.0
 and 2.1, and recomputed the plan's budgets. The review found five serious
 faults and three minor ones, and the plan was changed to a derivative at 12
@@ -932,7 +932,7 @@ test, and open marks what is still to be shown.
        1 mW below the limit.
      - change
      - The power goal of 105 mW in the derivative's configuration, against
-       104.01 mW (SO22).
+       104.01 mW (SO22) and 104.08 mW in release 2.3 (SO29).
 
 Every fault led to a change. C1 to C5 are also covered by checks: the
 floorplan check and its bad inputs, ``make lanes12-bad-rtl``, and the
@@ -945,7 +945,7 @@ reached (R02).
 Review of the derivative as placed
 ----------------------------------
 
-One reviewer worked through the derivative's placed layout before routing,
+The derivative's placed layout was worked through before routing,
 against the changed plan and release 2.0: the north-west corner, the
 regions, the pins, the spare clusters and the chains. The figures in the
 rows come from the placed layout and global route (P03) and, where a row

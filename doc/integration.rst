@@ -441,12 +441,11 @@ down to the straps adds to it, and the chip's grid must feed every strap. A
 metal-only release may draw more, up to the specification's limit of
 134 mW.
 
-The derivative draws 105.60 mW on the sustained workload at the typical
-corner (SO26), 20.5% less than the 16-lane layout, or about 88 mA per rail.
-Its static drop is 1.58 mV on VDD and 1.39 mV on VSS (SO26), measured in the
-same way. This is over its configuration's power goal of 105 mW, which was
-set so that a metal-only release of it has about 1 mW in hand below
-release 2.2's figure, so it keeps about 0.6 mW less than planned.
+The derivative draws 104.08 mW on the sustained workload at the typical
+corner (SO29), 21.6% less than the 16-lane layout, or about 87 mA per rail.
+Its static drop is 1.74 mV on VDD and 1.44 mV on VSS (SO29), measured in the
+same way. Its configuration's power goal of 105 mW leaves a metal-only
+release of it 0.92 mW in hand.
 
 TopMetal2 and fill
 ------------------

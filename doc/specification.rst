@@ -1420,11 +1420,19 @@ those of release 2.1 and 2.2.
 The spare clusters follow the plans of releases 2.0 and 2.2. Their reach
 limits are measured on each layout with a tenth added, rounded up to 25 um,
 as before, since the farthest cells of several units moved by up to a third
-between layouts of nearly the same netlist (run P04). The derivative's
-placement pushed the tap allocator east over the lane zone, which costs it
-9 % more wire than release 2.2 and 1.59 mW more power, over its own goal of
-105 mW; a trial that held the allocator in the south-west did not pass the
-post-route stage (run P04).
+between layouts of nearly the same netlist (runs P04 and P05).
+
+The derivative holds the tap allocator's registers and clock gates during
+global placement in the area south of the delay line where release 2.2
+placed it (``ALLOCATOR_AREA`` in ``flow/lanes12.mk``). Left free, global
+placement of the release 2.3 netlist spread the allocator east over the lane
+zone, with 9 % more wire than release 2.2 and 1.59 mW more power (run P04).
+Two rules of the post-route stage came with that layout (run P05): a clock
+net that reaches a load inside a delay-line channel round the macros and
+breaks its slew limit there gets a buffer at the channel's mouth for its
+loads in the channel, and where setup is met as routed, the power recovery
+runs before the slew repair, on the extraction alone. Neither acts on the
+16-lane layout, which they leave unchanged.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -1455,24 +1463,25 @@ Figure                          2.1, 16     2.3, 16     2.2, 12     2.3, 12
                                 lanes       lanes       lanes       lanes
 =============================== =========== =========== =========== ===========
 Synthesized cells               96,623      96,546      76,326      76,039
-Placed cells                    128,973     130,461     97,546      100,328
-Routed wire (m)                 9.94        10.01       7.60        8.29
-Setup slack, slow corner (ns)   +0.212      +0.059      +0.297      +0.314
-Hold slack, fast corner (ns)    +0.040      +0.040      +0.058      +0.044
-Power, sustained workload (mW)  131.48      132.77      104.01      105.60
-Clock power (mW)                17.40       17.58       14.59       14.62
-Static IR drop (mV)             1.73        1.62        1.62        1.58
+Placed cells                    128,973     130,461     97,546      98,831
+Routed wire (m)                 9.94        10.01       7.60        7.79
+Setup slack, slow corner (ns)   +0.212      +0.059      +0.297      +0.227
+Hold slack, fast corner (ns)    +0.040      +0.040      +0.058      +0.062
+Power, sustained workload (mW)  131.48      132.77      104.01      104.08
+Clock power (mW)                17.40       17.58       14.59       14.77
+Static IR drop (mV)             1.73        1.62        1.62        1.74
 Mutants caught, all (%)         100         96.7        100         100
-Goals of the configuration      met         met         met         power open
+Goals of the configuration      met         met         met         met
 =============================== =========== =========== =========== ===========
 
-The figures of release 2.3 come from runs SO25 and SO26, those of releases
-2.1 and 2.2 from SO19 and SO22. At 16 lanes the post-route stage's power
-recovery was taken back, because the core registers' read data starts under
-its margin, so the layout keeps the cells of its setup repair. One mutant of
-the read enables, which only adds delay-line reads that no output uses,
-survived in SO25, where sign-off's analysis of such reads did not conclude;
-the same analysis set it aside at 12 lanes (SO26), and at 16 lanes in a dry
-run of CI and in ``make signoff`` from a clean checkout (SO27), which gave
-SIGNOFF PASS at 16 lanes and SIGNOFF OPEN for the derivative, whose power
-goal is open.
+The figures of release 2.3 come from runs SO25 (16 lanes) and SO29 (12
+lanes), those of releases 2.1 and 2.2 from SO19 and SO22. At 16 lanes the
+post-route stage's power recovery was taken back, because the core
+registers' read data starts under its margin, so the layout keeps the cells
+of its setup repair. In the derivative the recovery resized 7,138 cells, and
+the worst setup path is the read of chip buffer 0 into its capture register.
+One mutant of the read enables, which only adds delay-line reads that no
+output uses, survived in SO25, where sign-off's analysis of such reads did
+not conclude; the same analysis set it aside at 12 lanes (SO29) and at 16
+lanes in a dry run of CI and in ``make signoff`` from a clean checkout
+(SO27).

@@ -684,3 +684,21 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 2,180,461
+   * - P05 release 2.3 at 12 lanes, the tap allocator held south-west
+     - 078bc7a
+     - GDS; post-route stage passed in three rounds
+     - +0.226
+     - 0
+     - +0.062
+     - 9.69 m of global route, none left
+     - 0
+     - 1,684,930
+   * - SO29 release 2.3 at 12 lanes, whole sign-off, figures recorded
+     - 078bc7a, layout of P05
+     - sign-off: every check passed, goals failed only on the removed pending row (104.08 mW against 105)
+     - +0.227
+     - 0
+     - +0.062
+     - n/a
+     - 0
+     - 1,684,930
