@@ -921,8 +921,9 @@ test, and open marks what is still to be shown.
        runs in ``make signoff`` at its own commit, not in CI.
      - change
      - A dry run of CI on a clean clone of commit 550ce8e took 26.5 minutes
-       with both layouts, and one of commit 2bc898d (release 2.3) 36 minutes,
-       each beside another run on the machine.
+       with both layouts, one of commit 2bc898d (release 2.3) 36 minutes and
+       one of commit d370fe9 52 minutes, each beside other runs on the
+       machine.
    * - C8
      - The derivative carries spares for a metal-only fix, but is held only
        to the specification's 134 mW.

@@ -1481,7 +1481,8 @@ registers' read data starts under its margin, so the layout keeps the cells
 of its setup repair. In the derivative the recovery resized 7,138 cells, and
 the worst setup path is the read of chip buffer 0 into its capture register.
 One mutant of the read enables, which only adds delay-line reads that no
-output uses, survived in SO25, where sign-off's analysis of such reads did
-not conclude; the same analysis set it aside at 12 lanes (SO29) and at 16
-lanes in a dry run of CI and in ``make signoff`` from a clean checkout
-(SO27).
+output uses, survived at 16 lanes in SO25, SO28 and a dry run of CI, where
+sign-off's analysis of such reads did not conclude; the same analysis set it
+aside at 16 lanes in ``make signoff`` from a clean checkout (SO27, SO30) and
+an earlier dry run of CI, and at 12 lanes (SO29, SO30). ``make signoff``
+from a clean checkout gave SIGNOFF PASS for both layouts (SO30).

@@ -702,3 +702,21 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 1,684,930
+   * - SO30 release 2.3, make signoff, clean checkout
+     - 8932c0a
+     - sign-off of both layouts: SIGNOFF PASS at 16 lanes (30) and 12 lanes (30), records compared; every own check passes
+     - +0.059 (16), +0.227 (12)
+     - 0
+     - +0.040 (16), +0.062 (12)
+     - n/a
+     - 0
+     - 2,180,461 (16), 1,684,930 (12)
+   * - SO31 release 2.3 at 12 lanes, whole sign-off, release bars
+     - d370fe9, layout of P05
+     - sign-off: SIGNOFF PASS (30, lock and record compared)
+     - +0.227
+     - 0
+     - +0.062
+     - n/a
+     - 0
+     - 1,684,930
