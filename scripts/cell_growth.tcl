@@ -32,6 +32,7 @@ proc purpose {name master origin} {
   set cell [$master getName]
   regsub {[0-9]+$} $name {} prefix
   if {[$master isBlock]} { return macro }
+  if {[string match spare_* $name]} { return "spare cell" }
   if {$type eq "CORE_SPACER" || [string match sg13g2_fill_* $cell]} { return filler }
   if {[string match sg13g2_decap_* $cell]} { return decap }
   if {$type eq "CORE_WELLTAP"} { return tap }
@@ -44,7 +45,7 @@ proc purpose {name master origin} {
   }
   if {$prefix in {input output}} { return "port buffer" }
   if {$prefix eq "hold"} { return "hold repair" }
-  if {[string match write_data_buffer_* $name]} { return "write-data buffer" }
+  if {[string match write_data_buffer_* $name] || [string match write_data_trunk_* $name]} { return "write-data buffer" }
   if {$origin eq "synthesis"} {
     if {[string match sg13g2_buf* $cell]} { return "synthesis buffer" }
     return "synthesis logic"
@@ -60,6 +61,10 @@ proc purpose {name master origin} {
     groute {
       if {$prefix in {fanout load_slew max_cap max_length wire}} { return "design repair, global route" }
       if {$prefix in $::setup_repair} { return "setup repair, global route" }
+    }
+    eco {
+      if {$prefix in {fanout load_slew max_cap max_length wire}} { return "design repair, post-route" }
+      if {$prefix in $::setup_repair} { return "setup repair, post-route" }
     }
   }
   return ""

@@ -1,8 +1,9 @@
 set folder [lindex $argv 0]
 set stages {synthesis floorplan place cts groute route final}
 set order {
-  register "clock gate" "synthesis logic" "synthesis buffer" tie "write-data buffer" "port buffer"
-  "design repair, placement" "design repair, global route" "setup repair, placement" "setup repair, clock tree" "setup repair, global route"
+  register "clock gate" "synthesis logic" "synthesis buffer" tie "spare cell" "write-data buffer" "port buffer"
+  "design repair, placement" "design repair, global route" "design repair, post-route" "setup repair, placement"
+  "setup repair, clock tree" "setup repair, global route" "setup repair, post-route"
   "hold repair" "clock tree buffer" "clock tree inverter" antenna tap decap
 }
 
