@@ -79,7 +79,7 @@ procedure of the sign-off command.
 
 Each view is read back in ``make views``, in a session of its own, and the
 target fails when a read-back fails (run V01). On the views of both layouts
-of release 2.3 every read-back passes (SO27).
+of release 2.3 every read-back passes (SO27, SO30).
 
 ============== =====================================================================
 View           Read-back
@@ -119,7 +119,7 @@ oxide model and ratios (323 inputs), and every output carries
 no antenna diode stands on an input net. The 21 inputs that the block
 ignores (``ps_data[31:15]``, ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``)
 carry no figure. Both abstracts of release 2.3 carry these figures on the
-same ports (SO27).
+same ports (SO27, SO30).
 
 The timing models carry no clock uncertainty, and their clock-to-output arcs
 carry no derate, while the setup and hold arcs of the inputs include the
@@ -138,10 +138,10 @@ ps), so the chip needs no extra margin at the inputs. The clock ports keep
 their trees and show 0.0181 pF (``clk``) and 0.0074 pF (``axi_clk``) at the
 slow corner (SO27). Paths between ``clk`` and ``axi_clk`` lie inside the block
 and are not in the models (see Clocks). In the derivative's models no data
-input has more than 0.0085 pF at the slow corner (0.0076 pF at the fast one),
-every port stays within 3.9 ps of the flat block with the drivers attached,
-and the clock ports show 0.0128 pF (``clk``) and 0.0074 pF (``axi_clk``) at
-the slow corner (SO27).
+input has more than 0.0083 pF at the slow corner (0.0074 pF at the fast one),
+every port stays within 3.3 ps of the flat block with the drivers attached,
+and the clock ports show 0.0094 pF (``clk``) and 0.0089 pF (``axi_clk``) at
+the slow corner (SO30).
 
 Spare map
 ~~~~~~~~~
@@ -352,26 +352,26 @@ which is 23.6 ps (``clk``) and 9.5 ps (``axi_clk``) at the slow corner
 The derivative has clock trees of its own, built by the same flow on its
 layout. ``make lanes12-model-insertion`` measures them in the same way on
 its routed database and compares its timing models with the flat block
-(SO27):
+(SO30):
 
 =========== ===================== ======= ====== ======= ======= =======
 Clock       Sinks                 Count   Corner Min     Mean    Max
 =========== ===================== ======= ====== ======= ======= =======
-``clk``     flops                 13,563  slow   1.742   1.848   2.033
-``clk``     memory clock pins     12      slow   1.745   1.804   1.840
-``axi_clk`` flops                 236     slow   1.843   1.857   1.874
-``clk``     flops                 13,563  fast   0.701   0.749   0.877
-``clk``     memory clock pins     12      fast   0.697   0.716   0.729
-``axi_clk`` flops                 236     fast   0.747   0.753   0.765
+``clk``     flops                 13,563  slow   1.870   1.983   2.226
+``clk``     memory clock pins     12      slow   1.852   1.922   1.980
+``axi_clk`` flops                 236     slow   1.935   1.986   2.039
+``clk``     flops                 13,563  fast   0.720   0.791   0.917
+``clk``     memory clock pins     12      fast   0.731   0.756   0.780
+``axi_clk`` flops                 236     fast   0.810   0.824   0.849
 =========== ===================== ======= ====== ======= ======= =======
 
 The flops include 184 spare flops on ``clk`` and 16 on ``axi_clk``. The mean
-arrivals of the two trees are 0.009 ns apart at the slow corner and 0.004 ns
+arrivals of the two trees are 0.003 ns apart at the slow corner and 0.033 ns
 apart at the fast corner, the ``axi_clk`` tree ending last. Every value of
 the models' clock tree tables lies within 0.01 ps of the flat block at both
 corners. At the slew of the hand-off driver the models agree with the
-insertion report within 1.0 ps, once the driver's delay into the net of the
-pin is taken off, which is 16.6 ps (``clk``) and 9.8 ps (``axi_clk``) at the
+insertion report within 0.8 ps, once the driver's delay into the net of the
+pin is taken off, which is 12.1 ps (``clk``) and 11.6 ps (``axi_clk``) at the
 slow corner. A chip that takes the derivative balances its tree to these
 figures, not to those of 16 lanes.
 
@@ -474,7 +474,7 @@ Every register is on one of 22 scan chains, from ``scan_in[i]`` to
 the chains hold 17,023 registers, the 216 spare flops included, and in the
 derivative 13,799 registers, the 200 spare flops included. Every chain of
 both layouts shifts through in the scan check on the routed netlist (``make
-check-scan`` and ``make lanes12-checks``, SO27).
+check-scan`` and ``make lanes12-checks``, SO27 and SO30).
 
 ===================== ========= ====================================== ======================================
 Chains                Clock     16 lanes                               12 lanes
@@ -503,8 +503,8 @@ after a clock edge, therefore settles before the next edge. Because it can
 take longer than one period of the core clock, ``scan_en`` must not change
 between two capture pulses at 155 MHz. In the derivative ``scan_en`` reaches
 the scan enables of its 13,799 registers and 335 clock gates between
-1.046 and 10.864 ns after the pin at the slow corner, and between 0.382
-and 4.154 ns at the fast corner (SO27).
+0.786 and 7.646 ns after the pin at the slow corner, and between 0.291
+and 2.870 ns at the fast corner (SO30).
 
 Not checked
 -----------
@@ -512,7 +512,7 @@ Not checked
 The kit's density rules were not run on the block. It draws no fill, and the
 rules are judged on the chip with its fill. The sign-off runs leave the kit's
 extra DRC rules out at this size; they ran on their own on both layouts of
-release 2.3 (D07, D08), with no marker.
+release 2.3 (D07, D09), with no marker.
 
 The inside of the ten memory macros was not checked. They are the kit's own
 macros, and the block uses their layouts and models as the kit delivers them.

@@ -1,10 +1,10 @@
 SO29 release 2.3 at 12 lanes with the tap allocator held, whole sign-off, figures recorded
-=========================================================================================
+==========================================================================================
 
 ``signoff run signoff/ceq_top_lanes12.toml -j 8 --record`` on the
 derivative's layout of P05 (final DEF SHA-256 e6fb4124...), in the main
 checkout with the files of commit 078bc7a, 28 minutes, beside a 16-lane flow
-run and the extra DRC rules of D09. The rows of ``ceq_top_lanes12`` in
+run. The rows of ``ceq_top_lanes12`` in
 ``runs/signoff.csv`` come from this run (commit 8932c0a).
 
 ::

@@ -720,3 +720,12 @@ reports it), area is the standard-cell area in um2.
      - n/a
      - 0
      - 1,684,930
+   * - D09 release 2.3 at 12 lanes with the tap allocator held, the kit's extra DRC rules
+     - layout of P05 (SO29, SO30)
+     - DRC with the extra rules, PASS (862 rules, no marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,684,930

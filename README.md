@@ -20,17 +20,15 @@ with the reduction spine and the error unit between the rows, places one
 buffer beside every data port's pin, and places 54 clusters of spare cells
 along the data flow before the main global placement.
 
-Release 2.3 is commit e400162: the readies and valids of the AXI4-Lite
+Release 2.3 is commit 8932c0a: the readies and valids of the AXI4-Lite
 port act from the first `axi_clk` edge that samples each reset, at 16 lanes
 and in the twelve-lane derivative. Both layouts are made again from
 synthesis on, and each keeps every signal pin, the outline and so the
 abstract's pins of release 2.1 and of release 2.2. `make signoff` in a clean
-checkout built both and gave SIGNOFF PASS at 16 lanes and SIGNOFF OPEN for
-the derivative, whose power of 105.60 mW misses its own goal of 105 mW
-(listed in `signoff/pending`; the specification's 134 mW is met), with every
-own check passing on both (SO27), and the release run of the 16-lane layout
-gave SIGNOFF PASS (SO28). **The derivative of release 2.3 is therefore not
-signed off.** Its register map, ports and every other target are met.
+checkout built both and gave SIGNOFF PASS for each, with every own check
+passing on both (SO30), and the release runs gave SIGNOFF PASS at 16 lanes
+(SO28) and for the derivative (SO31). The derivative draws 104.08 mW against
+its own goal of 105 mW (SO29).
 
 Releases 2.0 (e6c2410), 2.1 (e103ddb, the metal-only ECO on 2.0) and 2.2
 (53d2621, the first twelve-lane layout) were signed off, and `make signoff`
@@ -62,10 +60,16 @@ mend (B02). The layouts are made by the flow from the patched sources
 layouts (`flow/pin_places.txt`, `flow/lanes12_pin_places.txt`, held by `make
 check-pin-places`), since the pin placer moved 477 and 196 pins for the
 changed netlists. The spare clusters' reach limits are measured again on
-the new layouts (P04). At 16 lanes the post-route power recovery was taken
-back, and the layout draws 132.77 mW against the release's goal of 133 mW.
-In the derivative the tap allocator was placed over the lane zone, which
-costs 9 % more wire and 1.59 mW over release 2.2 (P04, SO26).
+the new layouts (P04, P05). At 16 lanes the post-route power recovery was
+taken back, and the layout draws 132.77 mW against the release's goal of
+133 mW. The derivative holds its tap allocator south-west during global
+placement, where release 2.2 had it (`ALLOCATOR_AREA` in
+`flow/lanes12.mk`): left free, the allocator spread over the lane zone, with
+9 % more wire and 105.60 mW (P04, SO26). The post-route stage gives a clock
+net that reaches a delay-line channel round the macros a buffer at the
+channel's mouth where it breaks its slew limit, and recovers power before
+the slew repair where setup is met as routed (P05); neither rule acts on
+the 16-lane layout, which rebuilds unchanged.
 
 ## Release notes, 2.2
 
@@ -155,36 +159,37 @@ proof covers the saturation counts' carry and wrap (C02).
 ## Targets and results
 
 Figures of release 2.3 come from B02 (the bench with and without the mend),
-P04 (layouts), SO25 and SO26 (whole sign-off of each layout with the figures
-recorded), SO27 (`make signoff` in a clean checkout, both layouts), SO28
-(release run at 16 lanes) and D07
-and D08 (the kit's extra DRC rules on both layouts). Figures of release 2.2 come from S02,
+P04 and P05 (layouts), SO25 and SO29 (whole sign-off of each layout with the
+figures recorded), SO30 (`make signoff` in a clean checkout, both layouts),
+SO28 and SO31 (release runs) and D07 and D09 (the kit's extra DRC rules on
+both layouts); SO26, D08 and the derivative's part of SO27 are of its first
+layout of release 2.3, which missed its power goal. Figures of release 2.2 come from S02,
 P03, R02, SO22, SO23, SO24, I04 and D06; those of release 2.1 from SO19,
 SO20, E06 and D05; those of release 2.0 from SO16, SO17, SO18 and D04.
 Releases 1.0 to 1.2 are in the run table.
 
 | Target | Specification | Release 2.0 | Release 2.1 | Release 2.2 (12 lanes) | Release 2.3 (16 lanes) | Release 2.3 (12 lanes) | Run |
 |---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.212 ns | setup +0.212 ns | setup +0.297 ns | setup +0.059 ns | setup +0.314 ns | SO25, SO26, SO16, SO19, SO22 |
-| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | SO25, SO26, SO16, SO19, SO22 |
-| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | +0.058 ns (+0.191 ns at the slow corner) | +0.040 ns (+0.066 ns at the slow corner) | +0.044 ns (+0.238 ns at the slow corner) | SO25, SO26, SO16, SO19, SO22 |
-| Scan shift | 25 MHz | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | setup +16.761 ns, hold +0.058 ns | setup +16.997 ns, hold +0.040 ns | setup +17.227 ns, hold +0.044 ns | SO25, SO26, SO16, SO19, SO22 |
-| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | 104.0 mW, 20.9% below 16 lanes (goal 105 mW) | 132.8 mW (goal 133 mW) | 105.6 mW, **over the derivative's goal of 105 mW** (open) | SO25, SO26, P04, SO16, SO19, W03, SO22, R02 |
-| Transition limits | 1.0 ns data, 0.3 ns clock paths | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | met; clock tree 0.263 ns, register clock pins 0.174 ns | met; clock tree 0.269 ns, register clock pins 0.191 ns | met; clock tree 0.232 ns, register clock pins 0.174 ns | SO25, SO26, SO27, SO16, SO19, own check, SO22 |
-| Port budgets, drivers, loads, derates | the specification's | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO25, SO26, SO16, SO19, SO22 |
-| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | 76,326 synthesized, 97,546 placed (planned ceiling 154,000; the project's bar 115,500) | 96,546 synthesized, 130,461 placed | 76,039 synthesized, 100,328 placed | SO25, SO26, SO16, SO19, S02, SO22 |
-| Spare cells | about 1 to 2% of the cell area, by the data flow | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | 50 clusters, 1,300 cells, 1.42%; every check of the floorplan passes | 54 clusters, 1,404 cells, unused; every check of the floorplan passes, reach measured again | 50 clusters, 1,300 cells, unused; every check of the floorplan passes, reach measured again | P04, SP01, SO16, SO19, P03, SO22 |
-| Lanes | 12 planned, 6 to 16 | 16, each in its own area | unchanged | 12, each in its own area, two rows of six | 16, each in its own area | 12, each in its own area, two rows of six | P04, SO16, SO19, P03, SO22 |
-| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | 2,336.64 x 1,470.42 um (3,435,842 um2; the chip's slot at most 3,588,000 um2, 1.58 to 1.62) | 2,517.7 x 1,583.6 um, pins of release 2.0 | 2,336.64 x 1,470.42 um, pins of release 2.2 | P04, SO25, SO26, SO16, SO19, S02, SO22 |
-| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | SO25, SO26, bench |
-| Error loop | at most 11 cycles | 11, asserted | 11, asserted | 11, asserted | 11, asserted | 11, asserted | SO25, SO26, bench |
-| Searcher bus latency | exactly 2 | 2, asserted | 2, asserted | 2, asserted | 2, asserted | 2, asserted | SO25, SO26, bench |
-| Scan | full scan, ceil(registers / 800) chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | SO27, own check, own check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | SO25, SO26, SO27, SO16, SO19, own check, SO22 |
-| Static IR drop | 3% per rail | 0.14% (1.73 mV) | 0.14% (1.73 mV) | 0.13% (1.62 mV) | 0.14% (1.62 mV) | 0.13% (1.58 mV) | SO25, SO26, SO16, SO19, SO22 |
-| Router DRC, antennas, DRC, LVS | clean | clean; extra rules clean (D04) | clean; extra rules clean (D05) | clean; extra rules clean (D06) | clean; extra rules clean (D07) | clean; extra rules clean (D08) | SO25, SO26, D07, D08, SO16, SO19, D04, D05, SO22, D06 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; 29 of 30 and 20 of 20 in SO25 (one survivor, reads that no output uses) | 100%, 99.7%; all killed | SO25, SO26, SO16, SO19, SO22 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | read back in their own folder, spare map too; models' clock-tree paths compared with the flat block | read back, spare map too; models' clock-tree paths compared with the flat block | read back in their own folder, spare map too; models' clock-tree paths compared | SO27, SO16, SO19, I03, I04 |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 155 MHz (6.4516 ns), uncertainty 0.19 ns | setup +0.212 ns | setup +0.212 ns | setup +0.297 ns | setup +0.059 ns | setup +0.227 ns | SO25, SO29, SO16, SO19, SO22 |
+| Register clock | 77.5 MHz, synchronous, 0.15 ns pin tolerance | met | met | met | met | met | SO25, SO29, SO16, SO19, SO22 |
+| Hold, fast corner (1.32 V, -40 C) | 0 ns or more, uncertainty 0.05 ns | +0.040 ns (+0.137 ns at the slow corner) | +0.040 ns (+0.137 ns at the slow corner) | +0.058 ns (+0.191 ns at the slow corner) | +0.040 ns (+0.066 ns at the slow corner) | +0.062 ns (+0.228 ns at the slow corner) | SO25, SO29, SO16, SO19, SO22 |
+| Scan shift | 25 MHz | setup +17.095 ns, hold +0.040 ns | setup +17.094 ns, hold +0.040 ns | setup +16.761 ns, hold +0.058 ns | setup +16.997 ns, hold +0.040 ns | setup +15.383 ns, hold +0.062 ns | SO25, SO29, SO16, SO19, SO22 |
+| Power, sustained workload, typical corner | at most 134 mW; release 2.0 at most 133 mW | 131.5 mW (spares 0.16 mW) | 131.5 mW (the fix 2.7 uW) | 104.0 mW, 20.9% below 16 lanes (goal 105 mW) | 132.8 mW (goal 133 mW) | 104.1 mW (goal 105 mW) | SO25, SO29, SO16, SO19, W03, SO22, R02 |
+| Transition limits | 1.0 ns data, 0.3 ns clock paths | met; clock tree 0.252 ns, register clock pins 0.172 ns | met; clock-tree check passes | met; clock tree 0.263 ns, register clock pins 0.174 ns | met; clock tree 0.269 ns, register clock pins 0.191 ns | met; clock tree 0.253 ns, register clock pins 0.171 ns | SO25, SO29, SO30, SO16, SO19, own check, SO22 |
+| Port budgets, drivers, loads, derates | the specification's | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | SO25, SO29, SO16, SO19, SO22 |
+| Cells | about 95,000 (planned ceiling 190,000; the project's bar 142,500) | 96,368 synthesized, 128,973 placed | 96,623 synthesized (patched RTL), 128,973 placed (no cell added) | 76,326 synthesized, 97,546 placed (planned ceiling 154,000; the project's bar 115,500) | 96,546 synthesized, 130,461 placed | 76,039 synthesized, 98,831 placed | SO25, SO29, SO16, SO19, S02, SO22 |
+| Spare cells | about 1 to 2% of the cell area, by the data flow | 54 clusters, 1,404 cells, 1.2%; every check of the floorplan passes | 24 of 1,404 used, in 5 clusters | 50 clusters, 1,300 cells, 1.42%; every check of the floorplan passes | 54 clusters, 1,404 cells, unused; every check of the floorplan passes, reach measured again | 50 clusters, 1,300 cells, unused; every check of the floorplan passes, reach measured again | P04, P05, SP01, SO16, SO19, P03, SO22 |
+| Lanes | 12 planned, 6 to 16 | 16, each in its own area | unchanged | 12, each in its own area, two rows of six | 16, each in its own area | 12, each in its own area, two rows of six | P04, P05, SO16, SO19, P03, SO22 |
+| Outline | 1.6:1; die area at most 3,988,000 um2 | 2,517.7 x 1,583.6 um | the same | 2,336.64 x 1,470.42 um (3,435,842 um2; the chip's slot at most 3,588,000 um2, 1.58 to 1.62) | 2,517.7 x 1,583.6 um, pins of release 2.0 | 2,336.64 x 1,470.42 um, pins of release 2.2 | P04, SO25, SO29, SO16, SO19, S02, SO22 |
+| Throughput | 34 cycles per chip interval at most | 34 | 34 | 34 | 34 | 34 | SO25, SO29, bench |
+| Error loop | at most 11 cycles | 11, asserted | 11, asserted | 11, asserted | 11, asserted | 11, asserted | SO25, SO29, bench |
+| Searcher bus latency | exactly 2 | 2, asserted | 2, asserted | 2, asserted | 2, asserted | 2, asserted | SO25, SO29, bench |
+| Scan | full scan, ceil(registers / 800) chains | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains, the used spare flops on them, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | 22 chains (21 of 799 or 800 on clk), spare flops included, all shift through | 22 chains (21 of 645 or 646 on clk), spare flops included, all shift through | SO30, own check, own check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, no TopMetal2 shape | as specified; only Metal1 to Metal4 and Via1 to Via3 may change, 6 masks changed | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | as specified, no TopMetal2 shape | SO25, SO29, SO30, SO16, SO19, own check, SO22 |
+| Static IR drop | 3% per rail | 0.14% (1.73 mV) | 0.14% (1.73 mV) | 0.13% (1.62 mV) | 0.14% (1.62 mV) | 0.14% (1.74 mV) | SO25, SO29, SO16, SO19, SO22 |
+| Router DRC, antennas, DRC, LVS | clean | clean; extra rules clean (D04) | clean; extra rules clean (D05) | clean; extra rules clean (D06) | clean; extra rules clean (D07) | clean; extra rules clean (D09) | SO25, SO29, D07, D09, SO16, SO19, D04, D05, SO22, D06 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; all killed | 100%, 99.7%; 29 of 30 and 20 of 20 in SO25 (one survivor, reads that no output uses) | 100%, 99.7%; all killed | SO25, SO29, SO16, SO19, SO22 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; spare map from 2.0 | read back, spare map too; models' clock-tree paths compared with the flat block | read back, spare map with the spares used, list of changed masks | read back in their own folder, spare map too; models' clock-tree paths compared with the flat block | read back, spare map too; models' clock-tree paths compared with the flat block | read back in their own folder, spare map too; models' clock-tree paths compared | SO30, SO16, SO19, I03, I04 |
 
 ## Closed, open and not checked
 
@@ -192,9 +197,10 @@ Closed in release 2.3: the readies and valids of the AXI4-Lite port at both
 resets, specified once in the interface document, patched, tested by the
 bench's protocol checker in every run and by the run `resetedge`, seen to
 fail without the mend, laid out at both lane counts with the pins of the
-released layouts, and signed off at 16 lanes; ten corrections and additions
+released layouts, and signed off at both; ten corrections and additions
 to the interface document; CI and `make signoff` building both layouts side
-by side.
+by side; the derivative's tap allocator held where release 2.2 placed it,
+which brings its power under its goal again (104.08 mW against 105 mW).
 
 Closed in release 2.2: the twelve-lane derivative from its own synthesis at
 56 % and 1.6:1 within the chip's slot, laid out by the scripts of release 2.0
@@ -220,29 +226,29 @@ power at 131.5 mW against the release's own goal of 133 mW.
 
 Open points and known weaknesses:
 
-- The derivative of release 2.3 draws 105.60 mW against its own goal of
-  105 mW, which `signoff/pending` lists, so it is not signed off. Global
-  placement put the tap allocator over the lane zone, with 9 % more wire than
-  release 2.2; a trial that held the allocator south-west cut the wire to
-  within 2 % of release 2.2 but left a clock-path slew of 0.32 ns and a
-  recovery that the sizing tool took back (P04). Two well-founded attempts
-  have been made, not three.
 - The layouts vary more than their inputs: a change of five register inputs
   moved the farthest cells of several units by up to a third and a unit of
-  the derivative across the die. The spare clusters and the scan chains are
-  placed on the first global placement, before the pins, and the reach
-  limits of the floorplan check are therefore measured on each layout, not
-  held between layouts (P04).
+  the derivative across the die, which cost the derivative 1.59 mW until its
+  tap allocator was held to an area of its own (P04, P05). The other units
+  south-west of the gather band are not held, so a later netlist change can
+  move them the same way. The spare clusters and the scan chains are placed
+  on the first global placement, before the pins, and the reach limits of
+  the floorplan check are therefore measured on each layout, not held
+  between layouts (P04, P05).
+- The derivative's post-route stage needed all three of its rounds: after
+  the first, in which the power recovery sized 6,296 cells down, 40 slew
+  violations stood on the new extraction, and the second and third rounds
+  repaired them (P05). A layout that needs a fourth fails the stage.
 - At 16 lanes the post-route power recovery was taken back, since the core
   registers' read data starts under its margin; the layout draws 132.77 mW,
   0.23 mW under the release's goal, and its worst setup slack is +0.059 ns
   (SO25). The recovery's all-or-nothing behaviour is listed below as well.
-- One drawn mutant survived at 16 lanes in SO25: a read enable of the delay
-  line held on, which only adds reads that no output uses. The bench cannot
-  reach inside the block to see it. Sign-off's analysis of such reads did
-  not conclude in that run, and set the same mutant aside at 12 lanes (SO26),
-  in the CI dry run and in SO27, but not in SO28; the bars are met either
-  way.
+- One drawn mutant survived at 16 lanes in SO25, SO28 and the CI dry run of
+  d370fe9: a read enable of the delay line held on, which only adds reads
+  that no output uses. The bench cannot reach inside the block to see it.
+  Sign-off's analysis of such reads did not conclude in those runs, and set
+  the same mutant aside at 16 lanes in SO27, SO30 and the CI dry run of
+  2bc898d, and at 12 lanes (SO26, SO29, SO30); the bars are met either way.
 - ID does not tell release 2.3 from releases 2.1 and 2.2, since the register
   map is unchanged and only a metal-only release raises the revision.
 
@@ -251,22 +257,24 @@ Open points and known weaknesses:
   tried with three changes of the flow, and none reached it (best 103.94 mW,
   R02).
 - The post-route stage's power recovery is all or nothing: where it ends one
-  path a few picoseconds under its margin, the sizing tool takes back every
-  change of the recovery (seen on two trial layouts of the derivative, R02,
-  and on the allocator trial of P04). Releases 2.0 and 2.2 and the
-  derivative of release 2.3 kept their recovery; the 16-lane layout of
-  release 2.3 did not (SO25).
+  path a few picoseconds under its margin, or follows repairs whose wires
+  are only estimated, every change of the recovery is taken back (seen on
+  two trial layouts of the derivative, R02, and on the allocator trial of
+  P04). Releases 2.0 and 2.2 and the derivative of release 2.3 kept their
+  recovery, the last since it runs before the slew repair (P05); the 16-lane
+  layout of release 2.3 did not (SO25).
 - At 12 lanes the units south-west of the gather band need more rows than
   they have: in release 2.2 they routed at 78.7 % of their rows (48 % at 16
   lanes) and the AXI4-Lite registers and part of the scheduler spilled east
-  (P03); in release 2.3 the tap allocator spilled instead (P04).
+  (P03); in release 2.3 the tap allocator spilled instead until it was held
+  (P04, P05).
 - In release 2.2 four bits of the derivative's searcher bus kept both flops
   near the despreader gap, held there by chains stitched on the first
   placement, which has no pins, with a worst setup slack of +0.788 ns
   (design review F5, F10); this was not measured again on release 2.3.
-- In the derivative of release 2.3 cells of the writer, the scheduler, the
-  tap allocator and the searcher bus stand 294 to 364 um from the nearest
-  spare cluster (P04), beyond the 200 to 300 um on which the cost of a spare
+- In the derivative of release 2.3 cells of the core registers, the
+  searcher bus and the CPICH units stand 279 to 335 um from the nearest
+  spare cluster (P05), beyond the 200 to 300 um on which the cost of a spare
   was planned (design review F4). Its 50 clusters take 1.42 % of the cell
   area of release 2.2, since the plan counts clusters by unit and only the
   lanes' clusters scale.
@@ -319,7 +327,7 @@ Not checked: the typical corner in the post-route stage's own timing (the
 sign-off runs time it), the kit's density rules (no metal fill is drawn; the
 chip's fill covers it), the inside of the kit's SRAM macros, and glitch
 power. `make signoff` leaves the kit's extra DRC rules out, as a release run
-does; they ran on their own on both layouts of release 2.3 (D07, D08). No
+does; they ran on their own on both layouts of release 2.3 (D07, D09). No
 bench run simulates the layout with its delays.
 
 ## Using the repository
@@ -347,18 +355,21 @@ places of release 2.2, compares its pin order with the 16-lane layout's (and
 fails on two swapped pins), runs its early sign-off and the lock, design and
 bench checks of `signoff/ceq_top_lanes12.toml`, and shows the derivative's
 floorplan check and equivalence failing on the 16-lane layout (`make
-lanes12-bad-rtl`). It took 36 minutes on 15 cores in a dry run on a clean
-clone of commit 2bc898d, with an empty HOME and beside the two flows of
-another run; the later commits change records, documents and
-`signoff/pending` only.
+lanes12-bad-rtl`). It took 52 minutes on 15 cores in a dry run on a clean
+clone of commit d370fe9, with an empty HOME, beside `make signoff` from
+another clean checkout (SO30) and the extra DRC rules of D09 (36 minutes for
+commit 2bc898d beside two flows); its post-route databases of both layouts
+were those of SO30 byte for byte. The later commits change records and
+documents only.
 
 `make signoff` builds both layouts to GDS side by side from a clean checkout
 (`make layouts`), then for each writes the hand-off views with their
 read-backs and runs the sign-off command, the own checks and the comparison of
-the timing models' clock-tree paths with the flat block (116 minutes in a
-clean checkout, SO27). It exits 0 when the derivative's run ends SIGNOFF OPEN,
-since every failure of that run is listed in `signoff/pending`; only SIGNOFF
-PASS is signed off. `make src` writes the 16-lane sources to `build/src`.
+the timing models' clock-tree paths with the flat block (123 minutes in a
+clean checkout beside a CI dry run, SO30). A sign-off run that ends SIGNOFF
+OPEN, with every failure listed in a `signoff/pending` file, exits 0 and
+counts as no failure of `make signoff`; only SIGNOFF PASS is signed off, and
+release 2.3 lists no open item. `make src` writes the 16-lane sources to `build/src`.
 `make lanes12-synth` to `make lanes12-final` run the derivative's stages (its
 sources come from `make lanes12-src`), and `make lanes12-views`,
 `lanes12-checks`, `lanes12-model-insertion`, `lanes12-ci` and
@@ -410,5 +421,5 @@ proofs, and the synthesis, layout, simulation and equivalence tools that
 | `axi_reset/` | Release 2.3: the patches of the mend of the AXI4-Lite port at resets and its bench test, and the make file that shows the bench failing without the mend |
 | `eco/` | The ECO scripts of release 1.2, run by no target |
 | `lanes12/` | The twelve-lane derivative: the patches that make its copy, its make file and the targets of its floorplan check |
-| `signoff/` | Sign-off configurations of release 2.3 at 16 lanes (`ceq_top`) and at 12 (`ceq_top_lanes12`), of release 2.1 (`ceq_top_eco2`, run at commit 53d2621), the specification's locked limits and the open items (`pending`) |
+| `signoff/` | Sign-off configurations of release 2.3 at 16 lanes (`ceq_top`) and at 12 (`ceq_top_lanes12`), of release 2.1 (`ceq_top_eco2`, run at commit 53d2621) and the specification's locked limits |
 | `runs/` | Run table and records |
