@@ -122,11 +122,11 @@ trunks over 600 um whose channel buffers read above 0.9 ns, since repair
 cannot mend one of them. A run of the stage without the rule repaired 18
 slew violations in two rounds and then stopped on bit 49 of the write data,
 whose trunk runs 2,362 um from ``load_slew195264`` (``sg13g2_buf_8``) to
-two channel buffers and a hold buffer::
+two channel buffers and a hold buffer; the repair warned that the slew limit
+less its margin was still not met at that driver::
 
     round2: 2 slew violations
     write_data_buffer_0_49/A    1.00    1.03   -0.03 (VIOLATED)    (func and shift, slow corner)
-    [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 1 driver(s) or their loads, such as load_slew195264/X.
     eco: round 3 changed no cell
     FAIL 2 slew violations
 

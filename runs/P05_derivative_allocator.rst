@@ -64,11 +64,10 @@ the same routed database in a separate session, it kept its changes when it
 came before them (1.41 % of cell area, worst slack unchanged) and was undone
 after them (+0.04 % of area, the slew repair's alone). Where setup is met as
 routed, the stage now recovers power first, on the extraction alone; where
-setup needs repair, as at 16 lanes, the order is as before::
-
-    [INFO RSZ-0051] Resized 7138 instances: 842 up, 0 up match, 6296 down, 0 VT
-
-The sizing down left 40 slew violations, which rounds 2 and 3 repaired:
+setup needs repair, as at 16 lanes, the order is as before. In the first
+round the recovery resized 7,138 cells, 842 up and 6,296 down. After that
+round 40 slew violations stood on the new extraction, which rounds 2 and 3
+repaired:
 
 =================================== =========== =========== =========== ===========
 After                               Routing     Round 1     Round 2     Round 3
