@@ -359,8 +359,8 @@ lanes12-bad-rtl`). It took 52 minutes on 15 cores in a dry run on a clean
 clone of commit d370fe9, with an empty HOME, beside `make signoff` from
 another clean checkout (SO30) and the extra DRC rules of D09 (36 minutes for
 commit 2bc898d beside two flows); its post-route databases of both layouts
-were those of SO30 byte for byte. The later commits change records and
-documents only.
+were those of SO30 byte for byte. The later commits change records,
+documents and the cell-growth report, which CI does not run.
 
 `make signoff` builds both layouts to GDS side by side from a clean checkout
 (`make layouts`), then for each writes the hand-off views with their
